@@ -1,0 +1,217 @@
+.. ============================================================================
+.. interface.rst  Ports, registers, resets and flow control
+.. ============================================================================
+
+=====================================
+Lipari-DEMAP interface specification
+=====================================
+
+1. Ports
+========
+
+``lipari_demap`` has two clocks. ``clk`` (1.0 GHz) runs every datapath and
+memory register, and ``hclk`` (250 MHz, asynchronous to ``clk``) runs the
+AHB-Lite register file. All ports are sampled or driven on the rising edge of
+their clock. The ports are listed below.
+
+==============  =====  ======  ======  ==================================================
+Port            Dir    Width   Clock   Function
+==============  =====  ======  ======  ==================================================
+clk             in     1               core clock
+rst_n           in     1       async   core reset, active low
+hclk            in     1               register clock
+hresetn         in     1       async   register reset, active low
+sym_valid       in     1       clk     a symbol is present
+sym_sof         in     1       clk     first symbol of a frame
+sym_i           in     12      clk     in-phase sample, two's complement
+sym_q           in     12      clk     quadrature sample, two's complement
+sym_modcod      in     8       clk     PLS code of the frame, sampled with sym_sof
+sym_noise       in     12      clk     noise scale of the frame, sampled with sym_sof
+llr_valid       out    1       clk     an LLR beat is present
+llr_ready       in     1       clk     the decoder takes the beat
+llr_data        out    120     clk     24 LLRs, LLR k in bits 5k+4:5k
+llr_sof         out    1       clk     first beat of a frame
+llr_eof         out    1       clk     last beat of a frame
+llr_modcod      out    8       clk     PLS code of the frame, bit 0 cleared
+hsel            in     1       hclk    AHB-Lite slave select
+haddr           in     12      hclk    byte address
+htrans          in     2       hclk    transfer type
+hwrite          in     1       hclk    write transfer
+hsize           in     3       hclk    transfer size
+hwdata          in     32      hclk    write data
+hready          in     1       hclk    bus ready
+hreadyout       out    1       hclk    slave ready
+hresp           out    1       hclk    response, 1 for ERROR
+hrdata          out    32      hclk    read data
+scan_en         in     1               scan shift enable, 0 in functional mode
+scan_mode       in     1               test mode, 0 in functional mode
+scan_in         in     16              scan chain inputs
+scan_out        out    16              scan chain outputs
+==============  =====  ======  ======  ==================================================
+
+``scan_out`` is tied low in the RTL and is driven by the scan chains that are
+stitched in the layout. Chains 0 to 14 hold ``clk`` registers and chain 15
+holds ``hclk`` registers.
+
+2. Symbol input
+===============
+
+A symbol is captured at a rising edge of ``clk`` where ``sym_valid`` is high.
+There is no back-pressure on the input. ``sym_modcod`` and ``sym_noise`` are
+sampled only with ``sym_sof``. ``sym_sof``, ``sym_i``, ``sym_q``,
+``sym_modcod`` and ``sym_noise`` are ignored while ``sym_valid`` is low.
+
+A captured symbol with ``sym_sof`` high starts a frame. If its code is
+supported, the frame is supported and its length is the frame length in
+symbols of the MODCOD table. A supported frame is complete at its last symbol.
+The rules for other symbols are given below, in order of precedence.
+
+=======================================  ==================================================
+Captured symbol                          Outcome
+=======================================  ==================================================
+sym_sof high, supported frame open       the open frame is truncated and discarded
+                                         (FRAMES_TRUNCATED + 1), then the new frame starts
+sym_sof high, unsupported code           no frame is open afterwards (FRAMES_UNSUPPORTED + 1,
+                                         SYMBOLS_IGNORED + 1)
+sym_sof low, supported frame open        the next symbol of that frame
+sym_sof low, no supported frame open     ignored (SYMBOLS_IGNORED + 1)
+=======================================  ==================================================
+
+"No supported frame open" covers the time after a complete frame, after an
+unsupported code, and after a core reset before the first ``sym_sof``.
+A truncated frame never appears on the ``llr_`` port. Symbols between a
+complete frame and the next ``sym_sof`` are ignored.
+
+3. LLR output
+=============
+
+A beat moves when ``llr_valid`` and ``llr_ready`` are both high at a rising
+edge of ``clk``. Each frame that is not truncated or dropped leaves as exactly
+2,700 beats, beat g being buffer word g of the frame (section 2.3 of the block
+specification). ``llr_sof`` is high on beat 0 and ``llr_eof`` on beat 2,699.
+``llr_modcod`` holds the frame's PLS code with bit 0 cleared on every beat of
+the frame. Frames leave in the order in which their first symbols arrived.
+Once ``llr_valid`` is high it stays high, with the same beat, until the beat
+moves. While ``llr_valid`` is low, ``llr_data``, ``llr_sof``, ``llr_eof`` and
+``llr_modcod`` are zero. With ``llr_ready`` held high a frame's 2,700 beats
+leave in 2,700 consecutive cycles.
+
+4. Frame buffers and drops
+==========================
+
+A frame fills one of two frame buffers while the frame before it drains from
+the other. A buffer is free when it holds no frame still to be read. A frame
+is given a buffer when its first buffer word is due to be written, not at its
+first symbol. If both buffers then hold frames still to be read, the whole
+frame is dropped, none of it leaves on ``llr_``, and FRAMES_DROPPED is
+incremented. A buffer whose frame was truncated is free at once. A buffer is
+free again once the last word of its frame has been read out of the SRAM.
+
+The LDPC decoder may hold ``llr_ready`` low for a number of cycles per
+256APSK frame, while 256APSK frames arrive back to back, without any loss.
+That limit is ``STALL_LIMIT``, given in section 8 from the measured latency.
+One cycle more drops a frame.
+
+5. Registers
+============
+
+The register file is an AHB-Lite slave on ``hclk``. Registers are 32 bits
+wide at word addresses. Accesses with ``hsize`` other than 2 (word), and
+accesses to addresses not listed, get a two-cycle ERROR response and have no
+effect. Writes to read-only registers are ignored with an OKAY response.
+Reserved bits read as zero. Outside a read data phase ``hrdata`` is zero.
+
+==========  ==================  ======  ============  ===================================================
+Address     Name                Access  Reset         Fields
+==========  ==================  ======  ============  ===================================================
+0x000       ID                  RO      0x4C50_0100   identification
+0x004       TRACK_GAIN          RW      0x0000_1010   [7:0] RADIUS_GAIN (GR), [15:8] PHASE_GAIN (GP)
+0x008       CLIP                RW      0x0CCC_CCCC   4-bit clip level per order class, class c in [4c+3:4c]
+0x00C       STATUS              RO      0x0000_0000   [0] CORE_READY, [1] CONFIG_BUSY, [2] SNAPSHOT_BUSY
+0x010       SNAPSHOT            WO      0             write 1 to bit 0 to take a counter snapshot
+0x020       FRAMES_OUT          RO      0             frames whose last beat left llr_
+0x024       FRAMES_DROPPED      RO      0             frames dropped for want of a buffer
+0x028       FRAMES_TRUNCATED    RO      0             supported frames cut short by sym_sof
+0x02C       FRAMES_UNSUPPORTED  RO      0             sym_sof with an unsupported code
+0x030       SYMBOLS_IGNORED     RO      0             captured symbols outside supported frames
+==========  ==================  ======  ============  ===================================================
+
+The order classes are QPSK 0, 8PSK 1, 16APSK 2, 32APSK 3, 64APSK 4,
+128APSK 5 and 256APSK 6. Bits 31 to 28 of CLIP are reserved.
+
+5.1 Configuration transfer
+--------------------------
+
+TRACK_GAIN and CLIP are the configuration. A write updates the register at
+once, so a read returns the new value. The configuration is then carried to
+the core by a four-phase level handshake, which takes the values as they are
+when the transfer starts. A write during a transfer is carried by a further
+transfer that follows it. STATUS.CONFIG_BUSY is high from a write until the
+core holds the values read back. The core applies its copy from the next
+``sym_sof``, so a frame uses one configuration throughout. A frame whose
+``sym_sof`` comes 40 ``hclk`` cycles after the last write, with the core out
+of reset, uses the written values.
+
+5.2 Counters and snapshots
+--------------------------
+
+The counters count in the ``clk`` domain, are 32 bits wide, wrap, and are
+cleared by a core reset. Writing 1 to SNAPSHOT.0 copies all five counters at
+one instant into the snapshot that the counter registers read.
+STATUS.SNAPSHOT_BUSY is high until the copy can be read. A SNAPSHOT write
+while a snapshot is busy is ignored. A read during a snapshot returns the
+previous snapshot. Counter registers read zero while STATUS.CORE_READY is low.
+A snapshot requested while the core is in reset completes after the core
+leaves reset. The snapshot held on the ``hclk`` side has no reset, so a core
+reset during a snapshot never tears a read.
+
+6. Resets
+=========
+
+``rst_n`` and ``hresetn`` are asserted asynchronously and released through a
+two-stage synchronizer in their own domain. The table gives what each reset
+does on its own.
+
+===========================  ======================================================================
+Event                        Outcome
+===========================  ======================================================================
+rst_n asserted               llr_valid is low from the next rising edge of clk. The pipeline, both
+                             frame buffers and the counters are cleared and every frame in flight
+                             is lost. The tracker restarts at its next supported frame.
+rst_n released               Let e1 be the first rising edge of clk after rst_n rises. Symbols at
+                             e1 and e2 are ignored. The symbol at e3 is the first one captured, so
+                             a sym_sof at e3 starts a frame. STATUS.CORE_READY rises.
+hresetn asserted             hreadyout is high, no register is written, and the registers return
+                             to their reset values. The core keeps its configuration.
+hresetn released             Let e1 be the first rising edge of hclk after hresetn rises. An
+                             address phase sampled at e1 or e2 is held with wait states and
+                             completes normally once the register file leaves reset. Address
+                             phases from e3 on are taken at once.
+===========================  ======================================================================
+
+After either reset ends, the core runs with the values that the registers read
+back, from the next ``sym_sof`` (section 5.1). The register side sends one
+transfer when it leaves reset and another when it sees the core leave reset.
+The handshake captures only on a rising request, and a reset only ever lowers
+a request, so a reset on either side never starts a transfer.
+
+7. Test mode
+============
+
+In scan shift, ``scan_en`` and ``scan_mode`` are held at 1 and both clocks run
+at 100 MHz. ``scan_mode`` makes the reset synchronizers transparent to their
+input pins and enables every clock gate through its test input. Chains never
+mix the two clocks, and no chain ends on a synchronizer's first stage. In
+functional mode both are 0.
+
+8. Measured figures
+===================
+
+The following figures come from the RTL and are measured by the testbench.
+
+=====================  ======  =================================================
+Figure                 Value   Meaning
+=====================  ======  =================================================
+STALL_LIMIT            TBD     llr_ready low cycles per 256APSK frame without loss
+L                      TBD     cycles from a frame's last symbol to its last write
+=====================  ======  =================================================

@@ -1,0 +1,269 @@
+.. ============================================================================
+.. specification.rst  Lipari-DEMAP block specification
+.. ============================================================================
+
+=====================================
+Lipari-DEMAP block specification
+=====================================
+
+1. Description
+==============
+
+Lipari-DEMAP is the DVB-S2X soft demapper and bit deinterleaver of one
+demodulator channel. It takes one symbol per cycle from carrier recovery,
+computes max-log LLRs over a reduced candidate set, and writes them through a
+column deinterleaver into two alternating frame buffers, from which the LDPC
+decoder reads 24 five-bit LLRs per cycle in codeword order. The block is
+hardened flat as ``lipari_demap`` in ASAP7 at 1.0 GHz, with about 50,000
+standard cells and 24 ``fakeram_256x128`` macros.
+
+The ports, registers, resets and flow control are given in the interface
+specification (``interface.rst``). This document gives the arithmetic, the
+frame format and the implementation plan.
+
+1.1 Data path
+-------------
+
+The units are listed below in the order in which a symbol passes through them.
+
+============================  ==================  ===========================================  ======
+Unit                          Module              Function                                     Cycles
+============================  ==================  ===========================================  ======
+Polar front end               demap_polar         CORDIC vectoring to amplitude and phase      8
+Tracker                       demap_tracker       ring decision, nearest point, LMS update     3 + 3
+Candidate array               demap_candidates    candidate points and squared distances       5
+Minima                        demap_minima        window, per-bit minima, scaling, clipping    4
+Column packer                 deint_pack          column words, straddle merge, write queue
+Frame buffers                 deint_buffers       2 x 12 SRAM banks with clock gates           1
+Drain                         deint_drain         24-to-1 read multiplexer, skid buffer
+Frame control                 demap_frame         MODCOD decode, frame length, ownership
+Registers                     demap_regs          AHB-Lite slave, both clock crossings
+============================  ==================  ===========================================  ======
+
+The cycle counts are budgets. The exact latency is not part of the interface,
+except where section 3.3 fixes the tracker loop.
+
+2. Frame format
+===============
+
+2.1 Supported MODCODs
+---------------------
+
+A frame is a normal FECFRAME of 64,800 coded bits. ``sym_modcod`` carries the
+PLS code of the frame's physical layer header (ETSI EN 302 307-2, clause
+5.5.2.2), whose bit 0 (pilots) is ignored. The supported MODCODs, their
+constellations, ring ratios and column orders are those of ETSI EN 302 307-1
+clause 5.4 and ETSI EN 302 307-2 clauses 5.3.3 and 5.4, and are tabulated
+below. Any other code is unsupported.
+
+.. include:: modcod_table.rst
+
+2.2 Labels and codeword order
+-----------------------------
+
+A symbol of a constellation with ``bits`` bits per symbol (eta) carries the
+bits y0 to y(eta-1). Its label is the integer whose most significant bit is
+y0. The LLR of bit y_b is called LLR b of the symbol.
+
+The transmitter writes the codeword column by column into eta columns of R
+rows, R being the frame length in symbols, and reads it row by row. Row r is
+symbol r of the frame, and column ``perm[b]`` supplies its bit y_b. The LLR b
+of the symbol in row r therefore belongs at codeword position
+``perm[b] * R + r``. QPSK is not interleaved, and its LLR b of symbol s
+belongs at position ``2 * s + b``.
+
+128APSK has 9,258 rows of 7 columns. Positions 64,800 to 64,805 are the
+standard's padding, and their LLRs are discarded.
+
+2.3 Frame buffer words
+----------------------
+
+Word g of a frame holds codeword positions 24g to 24g + 23. Position 24g + k
+is LLR k of the word, in bits 5k + 4 to 5k. Bits 127 to 120 of the buffer
+word are zero. A frame is 2,700 words. Word g is stored in bank ``g mod 12``
+at address ``g div 12``, so a frame occupies addresses 0 to 224 of each of
+the 12 banks of one frame buffer.
+
+Where a column starts inside a word, that word holds the last LLRs of the
+previous column in its low positions and the first LLRs of the column in its
+high positions. The high part is known from the first symbols of the frame
+and the low part only from the last. These straddling words are listed in the
+MODCOD table.
+
+3. Arithmetic
+=============
+
+All quantities are integers. ``>>`` is an arithmetic shift right (it rounds
+towards minus infinity), ``mod`` gives a non-negative result, and a value
+"as signed w-bit" is its w-bit two's complement reading.
+
+3.1 Polar front end
+-------------------
+
+The symbol (I, Q) is signed 12-bit. The front end computes a 13-bit
+amplitude A and a 12-bit phase theta (one LSB is 2 pi / 4096) by 16
+iterations of CORDIC vectoring.
+
+.. code-block:: none
+
+   if I < 0 then x = -4 I, y = -4 Q, z = 32768
+            else x =  4 I, y =  4 Q, z = 0
+   for i = 0 .. 15
+       if y >= 0 then x, y, z = x + (y >> i), y - (x >> i), (z + ATAN[i]) mod 65536
+                 else x, y, z = x - (y >> i), y + (x >> i), (z - ATAN[i]) mod 65536
+   A     = min(8191, (x + 2) >> 2)
+   theta = ((z + 8) >> 4) mod 4096
+
+Both updates of an iteration use the values of x and y from before it.
+x and y fit in 18 bits signed.
+
+ATAN[i] is ``round(atan(2^-i) * 65536 / (2 pi))``:
+
+=====  ======  =====  ======  =====  ======  =====  ======
+i      ATAN    i      ATAN    i      ATAN    i      ATAN
+=====  ======  =====  ======  =====  ======  =====  ======
+0      8192    4      651     8      41      12     3
+1      4836    5      326     9      20      13     1
+2      2555    6      163     10     10      14     1
+3      1297    7      81      11     5       15     0
+=====  ======  =====  ======  =====  ======  =====  ======
+
+The CORDIC gain (1.6467602581) is not removed. It is folded into the ring
+radii of the MODCOD table, whose outermost ring is at amplitude
+1536 x 1.6467602581 for an input whose outermost ring is at 1536 LSBs.
+
+3.2 Tracker
+-----------
+
+The tracker keeps, for each ring j = 0 to 7, a radius ``R[j]`` (19-bit
+unsigned, 6 fractional bits) and a phase correction ``P[j]`` (18-bit, 6
+fractional bits, modulo 2^18). ``nr``, ``n_j``, ``R_init_j`` and the point
+table ``point(j, p) = {label, psi}`` are those of the frame's constellation.
+Points of ring j are indexed p = 0 to n_j - 1 in increasing phase, and
+``psi0_j`` is the phase of point 0.
+
+Ring decision and nearest point, for a symbol (A, theta):
+
+.. code-block:: none
+
+   a6   = A << 6
+   j    = count of k in 0 .. nr-2 with 2 * a6 > R[k] + R[k+1]
+   c(r) = ((u(r) * n_r + 2048) >> 12) mod n_r,
+          u(r) = (theta - (P[r] >> 6) - psi0_r) mod 4096
+   the decided ring is j, the nearest point on it is c(j)
+
+Update, with the 8-bit gains GR and GP of the symbol's frame:
+
+.. code-block:: none
+
+   psi  = phase of point(j, c(j))
+   er   = a6 - R[j]                                         signed 20-bit
+   ep   = ((theta << 6) - P[j] - (psi << 6)) mod 2^18, as signed 18-bit
+   R[j] = clamp(R[j] + ((er * GR) >> 8), 0, 2^19 - 1)
+   P[j] = (P[j] + ((ep * GP) >> 8)) mod 2^18
+
+Each symbol of a supported frame makes exactly one update.
+
+3.3 Tracker loop timing and frame changes
+-----------------------------------------
+
+The tracker loop is architectural. A symbol captured at clock edge t is
+decided, and its candidates are placed, with a state that holds the updates
+of every symbol of the same tracking epoch captured at edges up to t - 6, and
+of no later one. This loop distance of 6 cycles is part of the function and
+must be met exactly, so the same symbol stream gives the same LLRs whatever
+the gaps in ``sym_valid``.
+
+A tracking epoch starts at the first symbol (``sym_sof``) of a supported
+frame whose constellation differs from that of the previous supported frame,
+and at the first supported frame after a core reset. At the start of an epoch
+every ring is loaded with ``R[j] = R_init_j`` and ``P[j] = 0``, and updates
+from symbols captured before that first symbol are discarded. A supported
+frame with the same constellation as the previous one continues the epoch,
+and updates in flight from the previous frame still land. Symbols that belong
+to no supported frame neither decide nor update. Frames that are later
+truncated or dropped still update the tracker.
+
+3.4 Candidate array
+-------------------
+
+``CANDIDATES`` (C, a top-level parameter from 12 to 24, default 16) sets the
+number of candidates. With ``S1 = floor(5 C / 16)`` and ``S0 = C - 2 S1``, the
+decided ring j has S0 slots, and rings j - 1 and j + 1 have S1 slots each.
+Candidates are numbered in this order: the decided ring's slots 0 to S0 - 1,
+then ring j - 1's slots, then ring j + 1's slots. Slot s of ring r lies at
+offset
+
+.. code-block:: none
+
+   off(s) = (s + 1) / 2   for odd s
+   off(s) = -(s / 2)      for even s          (0, +1, -1, +2, -2, ...)
+
+from the nearest point c(r) of that ring, computed as in section 3.2 with the
+ring's own P[r] and psi0_r. The slot is valid when ring r exists
+(0 <= r < nr) and ``s < n_r``. For a valid slot:
+
+.. code-block:: none
+
+   p      = (c(r) + off(s)) mod n_r
+   {label, psi} = point(r, p)
+   delta  = (theta - (P[r] >> 6) - psi) mod 4096, as signed 12-bit
+   k      = min(|delta|, 2047) >> 3
+   s2     = SINE[k]                       13 bits, 2 sin(delta/2) with 11 fractional bits
+   q      = (s2 * s2) >> 11               14 bits
+   rr     = R[r] >> 6                     13 bits
+   dr     = A - rr                        signed 14-bit
+   pa     = (A * rr) >> 10                16 bits
+   D      = min(2^20 - 1, (dr * dr + ((pa * q) >> 1)) >> 4)
+
+``SINE[k] = round(4096 sin(pi (8k + 4) / 4096))`` for k = 0 to 255. It is
+the distance formula d^2 = (A - rr)^2 + 4 A rr sin^2(delta / 2) with the
+angle taken at the middle of its 8-LSB interval. The first entries are 13,
+38, 63 and 88, and entries 253 to 255 are 4096.
+
+The candidates of a symbol use the same tracker state as its ring decision.
+
+3.5 Minima, window and clipping
+-------------------------------
+
+The frame supplies NOISE (``sym_noise`` sampled with ``sym_sof``, 12-bit
+unsigned) and CLIP (the clip level of its order class, 4-bit, section 4 of
+the interface specification). The window threshold is
+
+.. code-block:: none
+
+   T = 2^20 - 1                        if NOISE = 0
+   T = floor((CLIP << 14) / NOISE)     otherwise
+
+For each symbol, the nearest candidate is the valid candidate with the
+smallest D, the lowest number among equals. Its distance is dmin and its label
+L*. A valid candidate is inside the window when ``D - dmin <= T``. For each
+bit b of the frame's constellation:
+
+.. code-block:: none
+
+   own  = bit (eta - 1 - b) of L*
+   opp  = candidates inside the window whose label bit (eta - 1 - b) differs from own
+   mag  = CLIP                                                   if opp is empty
+   mag  = min(CLIP, ((min over opp of (D - dmin)) * NOISE + 8192) >> 14)   otherwise
+   LLR b = +mag if own = 0, -mag if own = 1
+
+LLRs are five-bit two's complement, from -15 to +15. Over the candidate set
+this equals max-log followed by clipping, because a candidate outside the
+window would give a magnitude of at least CLIP. The reduced set therefore
+changes an LLR only where an opposite-label point lies outside the
+candidates, which is the adaptive sub-region rule of "Advanced Constellation
+and Demapper Schemes for Next Generation Digital Terrestrial Television
+Broadcasting Systems", chapter 5, section 4.1.3, with the region tied to the
+clip level.
+
+3.6 Deinterleaving
+------------------
+
+The LLRs of each symbol go to the codeword positions of section 2.2. The
+packer gathers each column's LLRs in row order into 24-LLR words, completes
+the straddling words of section 2.3 in the cycle of the frame's last symbol,
+and writes one word per cycle to the frame buffer through a write queue. The
+drain reads the frame's words in order g = 0 to 2,699, one per cycle while
+``llr_ready`` is high.
+
