@@ -129,7 +129,7 @@ Address     Name                Access  Reset         Fields
 0x008       CLIP                RW      0x0CCC_CCCC   4-bit clip level per order class, class c in [4c+3:4c]
 0x00C       STATUS              RO      0x0000_0000   [0] CORE_READY, [1] CONFIG_BUSY, [2] SNAPSHOT_BUSY
 0x010       SNAPSHOT            WO      0             write 1 to bit 0 to take a counter snapshot
-0x020       FRAMES_OUT          RO      0             frames whose last beat left llr_
+0x020       FRAMES_OUT          RO      0             frames whose last beat has left
 0x024       FRAMES_DROPPED      RO      0             frames dropped for want of a buffer
 0x028       FRAMES_TRUNCATED    RO      0             supported frames cut short by sym_sof
 0x02C       FRAMES_UNSUPPORTED  RO      0             sym_sof with an unsupported code

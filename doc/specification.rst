@@ -104,7 +104,7 @@ The symbol (I, Q) is signed 12-bit. The front end computes a 13-bit
 amplitude A and a 12-bit phase theta (one LSB is 2 pi / 4096) by 16
 iterations of CORDIC vectoring.
 
-.. code-block:: none
+::
 
    if I < 0 then x = -4 I, y = -4 Q, z = 32768
             else x =  4 I, y =  4 Q, z = 0
@@ -144,7 +144,7 @@ Points of ring j are indexed p = 0 to n_j - 1 in increasing phase, and
 
 Ring decision and nearest point, for a symbol (A, theta):
 
-.. code-block:: none
+::
 
    a6   = A << 6
    j    = count of k in 0 .. nr-2 with 2 * a6 > R[k] + R[k+1]
@@ -154,7 +154,7 @@ Ring decision and nearest point, for a symbol (A, theta):
 
 Update, with the 8-bit gains GR and GP of the symbol's frame:
 
-.. code-block:: none
+::
 
    psi  = phase of point(j, c(j))
    er   = a6 - R[j]                                         signed 20-bit
@@ -194,7 +194,7 @@ Candidates are numbered in this order: the decided ring's slots 0 to S0 - 1,
 then ring j - 1's slots, then ring j + 1's slots. Slot s of ring r lies at
 offset
 
-.. code-block:: none
+::
 
    off(s) = (s + 1) / 2   for odd s
    off(s) = -(s / 2)      for even s          (0, +1, -1, +2, -2, ...)
@@ -203,7 +203,7 @@ from the nearest point c(r) of that ring, computed as in section 3.2 with the
 ring's own P[r] and psi0_r. The slot is valid when ring r exists
 (0 <= r < nr) and ``s < n_r``. For a valid slot:
 
-.. code-block:: none
+::
 
    p      = (c(r) + off(s)) mod n_r
    {label, psi} = point(r, p)
@@ -230,7 +230,7 @@ The frame supplies NOISE (``sym_noise`` sampled with ``sym_sof``, 12-bit
 unsigned) and CLIP (the clip level of its order class, 4-bit, section 4 of
 the interface specification). The window threshold is
 
-.. code-block:: none
+::
 
    T = 2^20 - 1                        if NOISE = 0
    T = floor((CLIP << 14) / NOISE)     otherwise
@@ -240,7 +240,7 @@ smallest D, the lowest number among equals. Its distance is dmin and its label
 L*. A valid candidate is inside the window when ``D - dmin <= T``. For each
 bit b of the frame's constellation:
 
-.. code-block:: none
+::
 
    own  = bit (eta - 1 - b) of L*
    opp  = candidates inside the window whose label bit (eta - 1 - b) differs from own
@@ -267,3 +267,122 @@ and writes one word per cycle to the frame buffer through a write queue. The
 drain reads the frame's words in order g = 0 to 2,699, one per cycle while
 ``llr_ready`` is high.
 
+4. Clocks and resets
+====================
+
+``clk`` (1.0 GHz) clocks every datapath register and all 24 SRAM macros.
+``hclk`` (250 MHz) clocks the register file and is asynchronous to ``clk``.
+Each domain has its own reset (``rst_n``, ``hresetn``), asserted
+asynchronously and released by a two-stage synchronizer. Past the
+synchronizer every control register has a synchronous reset, because the
+kit's scan flip-flops have none. Datapath registers have no reset and are
+qualified by valid bits.
+
+Two handshakes cross between the domains. The configuration (gains and clip
+levels) moves from ``hclk`` to ``clk`` as held data behind a four-phase level
+handshake and takes effect at the next ``sym_sof``. The counters move from
+``clk`` to ``hclk`` as a held snapshot behind a request and acknowledge
+handshake. Both control bits pass through ``demap_sync``, and both paths are
+bounded in the constraints by a maximum delay that ignores clock latency.
+
+Clock gates stand in the RTL behind ``demap_clock_gate``. Each pipeline
+group has one, enabled while a symbol is in it, and each SRAM bank has one,
+enabled in cycles with an access. Their test inputs are driven by
+``scan_mode``.
+
+4.1 Modes
+---------
+
+The block is timed in two modes.
+
+=======  ============================  =======  =======  =============  =========
+Mode     Case analysis                 clk      hclk     Setup unc.     Hold unc.
+=======  ============================  =======  =======  =============  =========
+func     scan_en = 0, scan_mode = 0    1.0 ns   4.0 ns   3% of period   10 ps
+shift    scan_en = 1, scan_mode = 1    10 ns    10 ns    300 ps         10 ps
+=======  ============================  =======  =======  =============  =========
+
+4.2 Clock tree
+--------------
+
+One tree serves ``clk``, from a pin on the north edge above the west end of
+the north SRAM band, near the centroid of the registers. The SRAM clock pins
+hang on the register tree rather than on a separate macro tree, so that
+insertion delay (at most 350 ps) and skew (within 80 ps) hold over registers
+and SRAM clock pins alike at every corner. The tree is built on M5 to M7,
+with M5's resistance set for the clock wire estimate. ``hclk`` has its own
+small tree in the north-west corner.
+
+5. Floorplan
+============
+
+The outline is set by the macros. Each ``fakeram_256x128`` is
+16.72 x 84.0 um, so the 24 macros cover 33,708 um2. A band of 12 macros is
+ordered MY, pin channel, R0, MY, pin channel, R0 and so on, so that every pin
+edge faces a pin channel shared by two macros and the band's ends are pin-free
+sides. With 10 um channels a band is 12 x 16.72 + 6 x 10 = 260.6 um long.
+Frame buffer 0 stands along the north edge and frame buffer 1 along the south
+edge, each flush with the east edge. The north band is mirrored top to
+bottom, so the address, control and clock pins of both bands face the middle
+band.
+
+Between the bands a middle band about 54 um tall holds the column packer,
+the write buses and the read multiplexer, with the output registers at its
+east end next to the ``llr_`` pins. A west region about 95 um wide holds the
+demapper pipeline, fed from the ``sym_`` pins on the west edge, with the
+register file and the crossings in its north-west corner under the AHB-Lite
+and scan pins. The data thus flows west to east along the middle of the
+block.
+
+The core size follows from the cell area at 54% utilization and a 1.6:1
+aspect ratio. The figures of the first synthesis are given in section 8.
+
+5.1 Pins
+--------
+
+The pins are placed by interface.
+
+==================  ==================================================
+Interface           Edge
+==================  ==================================================
+clk, rst_n          north, above the west end of the north band
+sym\_               west
+llr\_               east, lower half of the middle band
+AHB-Lite, hclk      north, west part
+scan\_              north, west part
+==================  ==================================================
+
+6. Power grid
+=============
+
+Rails run on M1 and M2, straps on M5 and M6 over the logic and the macros,
+and a mesh on M8 and M9 is joined to them through M7. Signals stop at M7. The
+macros' M4 supply pins are crossed by the M5 straps. The block's supply pins
+are the M9 straps. The static IR-drop limit is 3% of each rail, with every
+macro charged 4 mW as if it were accessed in every cycle, which bounds the
+drop under any access pattern.
+
+7. Timing budget
+================
+
+The slow corner is SS at 0.63 V and 100 C with 5% OCV on cells and nets, and
+10% on the SRAM macros, whose Liberty view is typical only. Hold is also
+checked at FF. A 1.0 ns stage leaves about 800 ps for logic after the scan
+flop's clock-to-output and setup, the 30 ps uncertainty and the derate.
+
+The SRAM read path is the longest fixed path: about 240 ps of
+clock-to-output (218 ps in the typical view plus the 10% derate), then the
+wire from the farthest bank and the read multiplexer, into a register in the
+middle band. Port budgets count from the mean clock arrival at the registers.
+
+=======================  ==========  ==========  =========================
+Interface                Input       Output      Clock
+=======================  ==========  ==========  =========================
+sym\_                    400 ps                  clk
+llr_ready / llr\_        400 ps      400 ps      clk
+AHB-Lite                 1.8 ns      1.8 ns      hclk
+=======================  ==========  ==========  =========================
+
+The SRAM inputs need 50 ps of hold. The write data and address are one net
+per bit for all 12 banks of a band, so one delay chain at the root of each
+net covers all its pins.

@@ -1,0 +1,65 @@
+.. ============================================================================
+.. design_review.rst  Findings of the plan review and their cover
+.. ============================================================================
+
+=========================
+Design review findings
+=========================
+
+The plan was reviewed against the statement of work by reviewers who had no
+part in it. They worked concrete cases through it and reported only faults
+they could show. Each finding is listed below with its failing case, the fix
+now in the specification, and the testbench run that covers it (runs are
+named by their ``+test=`` argument in ``design.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - 128APSK has no whole column length at 64,800 / 7. With 9,257 rows every column but the first starts 1 to 6 positions early and the last symbol is ignored.
+     - Rows per column come from the MODCOD table (9,258), the 6 padding LLRs are discarded, and the five straddling words are listed in the table.
+     - ``apsk128``
+   * - DR-2
+     - high
+     - A 5,400-cycle stall of llr_ready drops a 256APSK frame, because the last write lands about 50 cycles after the last symbol, and alternating by arrival lets frame N+3 overwrite an undrained frame N+1.
+     - A frame takes any free buffer, decided when its first word is due. The stall limit is measured on the RTL and stated in the interface specification.
+     - ``stall``
+   * - DR-3
+     - high
+     - A QPSK cut-through would read and write one single-port band in the same cycle and could not discard a truncated frame already partly sent.
+     - QPSK bypasses only the column order. It is written in arrival order and drained after its last word, like every other frame.
+     - ``qpsk``
+   * - DR-4
+     - high
+     - A reset of one domain desynchronizes a toggle handshake, so the core runs other values than the registers read back. A core reset during a snapshot tears a counter read.
+     - Four-phase level handshake that captures only on a rising request, a transfer after each side leaves reset, and a snapshot register without reset.
+     - ``resets``
+   * - DR-5
+     - high
+     - An AHB-Lite transfer in the first cycle after hresetn rises is answered OKAY and lost. The first sym_sof after rst_n rises is dropped.
+     - Such a transfer is held with wait states and completes after the release. The symbol input's capture latency is specified.
+     - ``resets``
+   * - DR-6
+     - medium
+     - The tracker keeps one constellation's radii into the next, and up to 7 old updates land on the new frame's state.
+     - Updates carry their epoch. A constellation change restarts every ring from the table and discards the updates in flight.
+     - ``tracker``
+   * - DR-7
+     - medium
+     - The straddle registers are reloaded by the next frame while the merged words of the previous frame are still being written.
+     - The merged words are built into the write queue in the cycle of the last symbol.
+     - ``apsk128``, ``workload``
+
+The reviewers also recomputed the outline (about 355 x 222 um at 54.8%
+utilization), the pin counts on each edge, the SRAM read path (0.6 to 0.8 ns
+from the farthest bank), the tracker loop (4 to 6 cycles), SRAM hold at the
+fast corner, the clock insertion estimate (300 to 330 ps, close to the
+350 ps limit with the root on the north edge) and the window rule, and found
+them sound. A 1.0 ns stage leaves about 800 ps for logic with LVT scan flops.

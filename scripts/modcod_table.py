@@ -1,0 +1,662 @@
+#!/usr/bin/env python3
+# ============================================================================
+# modcod_table.py  MODCOD ROM package and table generator
+# ============================================================================
+#
+# Writes rtl/demap_modcod_pkg.sv and doc/modcod_table.rst from the figures
+# below. The figures are typed from two standards:
+#
+#   ETSI EN 302 307-1, Digital Video Broadcasting (DVB); Second generation
+#   framing structure, channel coding and modulation systems for Broadcasting,
+#   Interactive Services, News Gathering and other broadband satellite
+#   applications; Part 1: DVB-S2
+#
+#   ETSI EN 302 307-2, same title; Part 2: DVB-S2 Extensions (DVB-S2X)
+#
+# Phases are kept as exact fractions of pi, so the 12-bit rounding is exact.
+
+import math
+import sys
+from collections import namedtuple
+from fractions import Fraction
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PACKAGE_PATH = ROOT / "rtl" / "demap_modcod_pkg.sv"
+DOC_PATH = ROOT / "doc" / "modcod_table.rst"
+
+CODEWORD_BITS = 64800
+LLRS_PER_WORD = 24
+PHASE_BITS = 12
+RADIUS_BITS = 19
+CORDIC_GAIN = Fraction("1.6467602581")
+OUTER_AMPLITUDE = 1536
+RADIUS_FRACTION_BITS = 6
+
+MAX_RINGS = 8
+MAX_POINTS = 48
+
+
+def pi_fraction(numerator, denominator=1):
+    return Fraction(numerator, denominator)
+
+
+# ============================================================================
+# Constellations
+# ============================================================================
+# Each constellation is a list indexed by label L (y0 is the MSB) holding
+# (ring, phase / pi). Rings count from the innermost ring outwards, and the
+# ratios are radii relative to the innermost ring.
+
+# EN 302 307-1 clause 5.4.1, QPSK
+QPSK_POINTS = [
+    (0, pi_fraction(1, 4)),
+    (0, pi_fraction(7, 4)),
+    (0, pi_fraction(3, 4)),
+    (0, pi_fraction(5, 4)),
+]
+
+# EN 302 307-1 clause 5.4.2, 8PSK
+PSK8_POINTS = [
+    (0, pi_fraction(1, 4)),
+    (0, pi_fraction(0)),
+    (0, pi_fraction(1)),
+    (0, pi_fraction(5, 4)),
+    (0, pi_fraction(1, 2)),
+    (0, pi_fraction(7, 4)),
+    (0, pi_fraction(3, 4)),
+    (0, pi_fraction(3, 2)),
+]
+
+# EN 302 307-1 clause 5.4.3, 4+12APSK
+APSK16_POINTS = [
+    (1, pi_fraction(1, 4)),
+    (1, pi_fraction(-1, 4)),
+    (1, pi_fraction(3, 4)),
+    (1, pi_fraction(-3, 4)),
+    (1, pi_fraction(1, 12)),
+    (1, pi_fraction(-1, 12)),
+    (1, pi_fraction(11, 12)),
+    (1, pi_fraction(-11, 12)),
+    (1, pi_fraction(5, 12)),
+    (1, pi_fraction(-5, 12)),
+    (1, pi_fraction(7, 12)),
+    (1, pi_fraction(-7, 12)),
+    (0, pi_fraction(1, 4)),
+    (0, pi_fraction(-1, 4)),
+    (0, pi_fraction(3, 4)),
+    (0, pi_fraction(-3, 4)),
+]
+
+# EN 302 307-1 clause 5.4.4, 4+12+16APSK
+APSK32_POINTS = [
+    (1, pi_fraction(1, 4)),
+    (1, pi_fraction(5, 12)),
+    (1, pi_fraction(-1, 4)),
+    (1, pi_fraction(-5, 12)),
+    (1, pi_fraction(3, 4)),
+    (1, pi_fraction(7, 12)),
+    (1, pi_fraction(-3, 4)),
+    (1, pi_fraction(-7, 12)),
+    (2, pi_fraction(1, 8)),
+    (2, pi_fraction(3, 8)),
+    (2, pi_fraction(-1, 4)),
+    (2, pi_fraction(-1, 2)),
+    (2, pi_fraction(3, 4)),
+    (2, pi_fraction(1, 2)),
+    (2, pi_fraction(-7, 8)),
+    (2, pi_fraction(-5, 8)),
+    (1, pi_fraction(1, 12)),
+    (0, pi_fraction(1, 4)),
+    (1, pi_fraction(-1, 12)),
+    (0, pi_fraction(-1, 4)),
+    (1, pi_fraction(11, 12)),
+    (0, pi_fraction(3, 4)),
+    (1, pi_fraction(-11, 12)),
+    (0, pi_fraction(-3, 4)),
+    (2, pi_fraction(0)),
+    (2, pi_fraction(1, 4)),
+    (2, pi_fraction(-1, 8)),
+    (2, pi_fraction(-3, 8)),
+    (2, pi_fraction(7, 8)),
+    (2, pi_fraction(5, 8)),
+    (2, pi_fraction(1)),
+    (2, pi_fraction(-3, 4)),
+]
+
+# EN 302 307-2 clause 5.4, 16+16+16+16APSK for 128/180. The two label MSBs
+# pick the ring and the four LSBs the phase, in multiples of pi/16.
+APSK64_RING_BY_MSBS = [0, 1, 3, 2]
+APSK64_PHASE_SIXTEENTHS = [1, 3, 7, 5, 15, 13, 9, 11, 31, 29, 25, 27, 17, 19, 23, 21]
+APSK64_POINTS = [
+    (APSK64_RING_BY_MSBS[label >> 4], pi_fraction(APSK64_PHASE_SIXTEENTHS[label & 15], 16))
+    for label in range(64)
+]
+
+# EN 302 307-2 clause 5.4, 16+16+16+16+16+48APSK for 135/180, four labels
+# to a line from label 0
+APSK128_POINTS = [
+    (0, pi_fraction(83, 1260)),    (5, pi_fraction(11, 105)),     (5, pi_fraction(37, 1680)),    (5, pi_fraction(11, 168)),
+    (1, pi_fraction(121, 2520)),   (2, pi_fraction(23, 280)),     (4, pi_fraction(19, 720)),     (3, pi_fraction(61, 720)),
+    (0, pi_fraction(103, 560)),    (5, pi_fraction(61, 420)),     (5, pi_fraction(383, 1680)),   (5, pi_fraction(929, 5040)),
+    (1, pi_fraction(113, 560)),    (2, pi_fraction(169, 1008)),   (4, pi_fraction(563, 2520)),   (3, pi_fraction(139, 840)),
+    (0, pi_fraction(243, 560)),    (5, pi_fraction(1993, 5040)),  (5, pi_fraction(43, 90)),      (5, pi_fraction(73, 168)),
+    (1, pi_fraction(1139, 2520)),  (2, pi_fraction(117, 280)),    (4, pi_fraction(341, 720)),    (3, pi_fraction(349, 840)),
+    (0, pi_fraction(177, 560)),    (5, pi_fraction(1789, 5040)),  (5, pi_fraction(49, 180)),     (5, pi_fraction(53, 168)),
+    (1, pi_fraction(167, 560)),    (2, pi_fraction(239, 720)),    (4, pi_fraction(199, 720)),    (3, pi_fraction(281, 840)),
+    (0, pi_fraction(1177, 1260)),  (5, pi_fraction(94, 105)),     (5, pi_fraction(1643, 1680)),  (5, pi_fraction(157, 168)),
+    (1, pi_fraction(2399, 2520)),  (2, pi_fraction(257, 280)),    (4, pi_fraction(701, 720)),    (3, pi_fraction(659, 720)),
+    (0, pi_fraction(457, 560)),    (5, pi_fraction(359, 420)),    (5, pi_fraction(1297, 1680)),  (5, pi_fraction(4111, 5040)),
+    (1, pi_fraction(447, 560)),    (2, pi_fraction(839, 1008)),   (4, pi_fraction(1957, 2520)),  (3, pi_fraction(701, 840)),
+    (0, pi_fraction(317, 560)),    (5, pi_fraction(3047, 5040)),  (5, pi_fraction(47, 90)),      (5, pi_fraction(95, 168)),
+    (1, pi_fraction(1381, 2520)),  (2, pi_fraction(163, 280)),    (4, pi_fraction(379, 720)),    (3, pi_fraction(491, 840)),
+    (0, pi_fraction(383, 560)),    (5, pi_fraction(3251, 5040)),  (5, pi_fraction(131, 180)),    (5, pi_fraction(115, 168)),
+    (1, pi_fraction(393, 560)),    (2, pi_fraction(481, 720)),    (4, pi_fraction(521, 720)),    (3, pi_fraction(559, 840)),
+    (0, pi_fraction(2437, 1260)),  (5, pi_fraction(199, 105)),    (5, pi_fraction(3323, 1680)),  (5, pi_fraction(325, 168)),
+    (1, pi_fraction(4919, 2520)),  (2, pi_fraction(537, 280)),    (4, pi_fraction(1421, 720)),   (3, pi_fraction(1379, 720)),
+    (0, pi_fraction(1017, 560)),   (5, pi_fraction(779, 420)),    (5, pi_fraction(2977, 1680)),  (5, pi_fraction(9151, 5040)),
+    (1, pi_fraction(1007, 560)),   (2, pi_fraction(1847, 1008)),  (4, pi_fraction(4477, 2520)),  (3, pi_fraction(1541, 840)),
+    (0, pi_fraction(877, 560)),    (5, pi_fraction(8087, 5040)),  (5, pi_fraction(137, 90)),     (5, pi_fraction(263, 168)),
+    (1, pi_fraction(3901, 2520)),  (2, pi_fraction(443, 280)),    (4, pi_fraction(1099, 720)),   (3, pi_fraction(1331, 840)),
+    (0, pi_fraction(943, 560)),    (5, pi_fraction(8291, 5040)),  (5, pi_fraction(311, 180)),    (5, pi_fraction(283, 168)),
+    (1, pi_fraction(953, 560)),    (2, pi_fraction(1201, 720)),   (4, pi_fraction(1241, 720)),   (3, pi_fraction(1399, 840)),
+    (0, pi_fraction(1343, 1260)),  (5, pi_fraction(116, 105)),    (5, pi_fraction(1717, 1680)),  (5, pi_fraction(179, 168)),
+    (1, pi_fraction(2641, 2520)),  (2, pi_fraction(303, 280)),    (4, pi_fraction(739, 720)),    (3, pi_fraction(781, 720)),
+    (0, pi_fraction(663, 560)),    (5, pi_fraction(481, 420)),    (5, pi_fraction(2063, 1680)),  (5, pi_fraction(5969, 5040)),
+    (1, pi_fraction(673, 560)),    (2, pi_fraction(1177, 1008)),  (4, pi_fraction(3083, 2520)),  (3, pi_fraction(979, 840)),
+    (0, pi_fraction(803, 560)),    (5, pi_fraction(7033, 5040)),  (5, pi_fraction(133, 90)),     (5, pi_fraction(241, 168)),
+    (1, pi_fraction(3659, 2520)),  (2, pi_fraction(397, 280)),    (4, pi_fraction(1061, 720)),   (3, pi_fraction(1189, 840)),
+    (0, pi_fraction(737, 560)),    (5, pi_fraction(6829, 5040)),  (5, pi_fraction(229, 180)),    (5, pi_fraction(221, 168)),
+    (1, pi_fraction(727, 560)),    (2, pi_fraction(959, 720)),    (4, pi_fraction(919, 720)),    (3, pi_fraction(1121, 840)),
+]
+
+# EN 302 307-2 clause 5.4, eight rings of 32 for 116/180. The three label MSBs
+# pick the ring and the five LSBs the phase, in multiples of pi/32.
+APSK256_RING_BY_MSBS = [0, 1, 3, 2, 7, 6, 4, 5]
+APSK256_PHASE_32NDS = [
+    1, 3, 7, 5, 15, 13, 9, 11, 31, 29, 25, 27, 17, 19, 23, 21,
+    -1, -3, -7, -5, -15, -13, -9, -11, 33, 35, 39, 37, 47, 45, 41, 43,
+]
+APSK256_POINTS = [
+    (APSK256_RING_BY_MSBS[label >> 5], pi_fraction(APSK256_PHASE_32NDS[label & 31], 32))
+    for label in range(256)
+]
+
+# Ring ratios: EN 302 307-1 clauses 5.4.3 and 5.4.4 (gamma) and EN 302 307-2
+# clause 5.4 for the DVB-S2X constellations
+Constellation = namedtuple("Constellation", "ident name order_class bits ring_sizes ratios points")
+
+CONSTELLATIONS = [Constellation(*row) for row in [
+    # id  name                 class  bits  points per ring   ring ratios
+    (0, "QPSK",                0,     2,    [4],              ["1"],
+     QPSK_POINTS),
+    (1, "8PSK",                1,     3,    [8],              ["1"],
+     PSK8_POINTS),
+    (2, "16APSK gamma 3.15",   2,     4,    [4, 12],          ["1", "3.15"],
+     APSK16_POINTS),
+    (3, "16APSK gamma 2.85",   2,     4,    [4, 12],          ["1", "2.85"],
+     APSK16_POINTS),
+    (4, "32APSK",              3,     5,    [4, 12, 16],      ["1", "2.84", "5.27"],
+     APSK32_POINTS),
+    (5, "64APSK 128/180",      4,     6,    [16] * 4,         ["1", "1.88", "2.72", "3.95"],
+     APSK64_POINTS),
+    (6, "128APSK 135/180",     5,     7,    [16] * 5 + [48],  ["1", "1.715", "2.118", "2.681", "2.75", "3.819"],
+     APSK128_POINTS),
+    (7, "256APSK 116/180",     6,     8,    [32] * 8,         ["1", "1.791", "2.405", "2.98", "3.569", "4.235", "5.078", "6.536"],
+     APSK256_POINTS),
+]]
+
+
+# ============================================================================
+# MODCODs
+# ============================================================================
+# PLS codes: EN 302 307-1 clause 5.5.2.2 (MODCOD * 4 + TYPE) and EN 302 307-2
+# clause 5.5.2.2 (DVB-S2X codes). Column orders: clause 5.3.3 of each part,
+# perm[b] being the column that supplies label bit y_b. QPSK has no columns.
+Modcod = namedtuple("Modcod", "index code name constellation symbols perm")
+
+MODCODS = [Modcod(*row) for row in [
+    # index  PLS  name               constellation  symbols  column order
+    (0,      16,  "QPSK 1/2",        0,             32400,   (0, 1)),
+    (1,      48,  "8PSK 3/5",        1,             21600,   (2, 1, 0)),
+    (2,      52,  "8PSK 2/3",        1,             21600,   (0, 1, 2)),
+    (3,      72,  "16APSK 2/3",      2,             16200,   (0, 1, 2, 3)),
+    (4,      76,  "16APSK 3/4",      3,             16200,   (0, 1, 2, 3)),
+    (5,      96,  "32APSK 3/4",      4,             12960,   (0, 1, 2, 3, 4)),
+    (6,      184, "64APSK 32/45-L",  5,             10800,   (3, 0, 5, 2, 1, 4)),
+    (7,      200, "128APSK 3/4",     6,             9258,    (4, 2, 5, 0, 3, 1, 6)),
+    (8,      204, "256APSK 29/45-L", 7,             8100,    (4, 0, 3, 7, 2, 1, 5, 6)),
+]]
+
+INTERLEAVER_BYPASS = {"QPSK 1/2"}
+
+# Straddling words the specification expects, as (head, tail) per word
+EXPECTED_STRADDLES = {
+    "128APSK 3/4": [(18, 6), (12, 12), (6, 18), (18, 6), (12, 12)],
+    "256APSK 29/45-L": [(12, 12)] * 4,
+}
+
+
+# ============================================================================
+# Derived tables
+# ============================================================================
+
+def round_half_up(value):
+    return math.floor(value + Fraction(1, 2))
+
+
+def quantize_phase(phase):
+    return round_half_up((phase % 2) * (1 << (PHASE_BITS - 1))) % (1 << PHASE_BITS)
+
+
+def initial_radius(ratio, outer_ratio):
+    scale = OUTER_AMPLITUDE * CORDIC_GAIN * (1 << RADIUS_FRACTION_BITS)
+    return round_half_up(Fraction(ratio) / Fraction(outer_ratio) * scale)
+
+
+def build_rings(constellation):
+    rings = [[] for _ in constellation.ratios]
+    for label, (ring, phase) in enumerate(constellation.points):
+        if 0 <= ring < len(rings):
+            rings[ring].append((phase % 2, label))
+    for ring in rings:
+        ring.sort()
+    return rings
+
+
+def modcod_bits(modcod):
+    return CONSTELLATIONS[modcod.constellation].bits
+
+
+def straddles(modcod):
+    if modcod.name in INTERLEAVER_BYPASS:
+        return []
+    found = []
+    for column in range(1, modcod_bits(modcod)):
+        start = column * modcod.symbols
+        head = start % LLRS_PER_WORD
+        if head:
+            found.append((column, start // LLRS_PER_WORD, head, LLRS_PER_WORD - head))
+    return found
+
+
+# ============================================================================
+# Data checks
+# ============================================================================
+
+def check_constellation(constellation):
+    name = constellation.name
+    bits = constellation.bits
+    ratios = [Fraction(ratio) for ratio in constellation.ratios]
+    faults = []
+
+    if [entry.ident for entry in CONSTELLATIONS].index(constellation.ident) != constellation.ident:
+        faults.append(f"{name}: id out of order")
+    if len(constellation.points) != 1 << bits:
+        faults.append(f"{name}: {len(constellation.points)} labels for {bits} bits")
+    if sum(constellation.ring_sizes) != 1 << bits:
+        faults.append(f"{name}: ring point counts do not add up to {1 << bits}")
+    if len(constellation.ring_sizes) != len(ratios) or len(ratios) > MAX_RINGS:
+        faults.append(f"{name}: ring sizes and ratios disagree or exceed {MAX_RINGS} rings")
+    if ratios[0] != 1 or ratios != sorted(set(ratios)):
+        faults.append(f"{name}: ring ratios do not start at 1 and increase outwards")
+    if any(not 0 <= ring < len(ratios) for ring, _ in constellation.points):
+        faults.append(f"{name}: a point names a ring that does not exist")
+
+    rings = build_rings(constellation)
+    labels = sorted(label for ring in rings for _, label in ring)
+    if labels != list(range(1 << bits)):
+        faults.append(f"{name}: labels 0..{(1 << bits) - 1} do not appear exactly once")
+    for number, ring in enumerate(rings):
+        if number < len(constellation.ring_sizes) and len(ring) != constellation.ring_sizes[number]:
+            faults.append(f"{name}: ring {number} holds {len(ring)} points")
+        if len(ring) > MAX_POINTS:
+            faults.append(f"{name}: ring {number} holds more than {MAX_POINTS} points")
+        phases = [phase for phase, _ in ring]
+        if len(set(phases)) != len(phases):
+            faults.append(f"{name}: ring {number} repeats a phase")
+        if len(set(quantize_phase(phase) for phase in phases)) != len(phases):
+            faults.append(f"{name}: ring {number} repeats a 12-bit phase")
+    if initial_radius(ratios[-1], ratios[-1]) >= 1 << RADIUS_BITS:
+        faults.append(f"{name}: R_init does not fit {RADIUS_BITS} bits")
+    return faults
+
+
+def check_modcod(modcod):
+    name = modcod.name
+    bits = modcod_bits(modcod)
+    faults = []
+
+    if modcod.code % 2 or [entry.code for entry in MODCODS].count(modcod.code) != 1:
+        faults.append(f"{name}: PLS code {modcod.code} is odd or repeated")
+    if MODCODS.index(modcod) != modcod.index:
+        faults.append(f"{name}: index out of order")
+    padded_bits = CODEWORD_BITS + 6 if bits == 7 else CODEWORD_BITS
+    if modcod.symbols * bits != padded_bits:
+        faults.append(f"{name}: {modcod.symbols} symbols of {bits} bits is not {padded_bits}")
+    if sorted(modcod.perm) != list(range(bits)):
+        faults.append(f"{name}: column order {modcod.perm} is not a permutation of 0..{bits - 1}")
+    found = [(head, tail) for _, _, head, tail in straddles(modcod)]
+    if found != EXPECTED_STRADDLES.get(name, []):
+        faults.append(f"{name}: straddling words {found} differ from the specification")
+    return faults
+
+
+def check_data():
+    faults = []
+    for constellation in CONSTELLATIONS:
+        faults += check_constellation(constellation)
+    for modcod in MODCODS:
+        faults += check_modcod(modcod)
+    return faults
+
+
+# ============================================================================
+# SystemVerilog package
+# ============================================================================
+
+def sv_section(title):
+    rule = "  // " + "=" * 74
+    return [rule, f"  // {title}", rule]
+
+
+def case_line(selector, statement, width):
+    return f"      {selector:<{width}} {statement}"
+
+
+def render_modcod_lookup():
+    lines = sv_section("MODCOD lookup by PLS code")
+    lines += [
+        "  function automatic modcod_t modcod_lookup(input logic [7:0] code);",
+        "    modcod_t entry;",
+        "    entry = '0;",
+        "    case (code & 8'hfe)",
+    ]
+    for modcod in MODCODS:
+        constellation = CONSTELLATIONS[modcod.constellation]
+        lines += [
+            f"      8'd{modcod.code}: begin",
+            f"        entry.supported     = 1'b1;",
+            f"        entry.index         = 4'd{modcod.index};",
+            f"        entry.constellation = 3'd{constellation.ident};",
+            f"        entry.order_class   = 3'd{constellation.order_class};",
+            f"        entry.bits          = 4'd{constellation.bits};",
+            f"        entry.frame_symbols = 16'd{modcod.symbols};",
+        ]
+        for bit, column in enumerate(modcod.perm):
+            lines.append(f"        entry.perm{bit}         = 3'd{column};")
+        lines.append("      end")
+    lines += [
+        "      default: entry = '0;",
+        "    endcase",
+        "    return entry;",
+        "  endfunction",
+    ]
+    return lines
+
+
+def render_ring_count():
+    lines = sv_section("Rings per constellation")
+    lines += [
+        "  function automatic logic [3:0] ring_count(input logic [2:0] constellation);",
+        "    logic [3:0] count;",
+        "    case (constellation)",
+    ]
+    for constellation in CONSTELLATIONS:
+        lines.append(case_line(f"3'd{constellation.ident}:", f"count = 4'd{len(constellation.ratios)};", 8))
+    lines += [
+        case_line("default:", "count = 4'd0;", 8),
+        "    endcase",
+        "    return count;",
+        "  endfunction",
+    ]
+    return lines
+
+
+def render_ring_points():
+    lines = sv_section("Points per ring")
+    lines += [
+        "  function automatic logic [5:0] ring_points(input logic [2:0] constellation, input logic [2:0] ring);",
+        "    logic [5:0] points;",
+        "    case ({constellation, ring})",
+    ]
+    for constellation in CONSTELLATIONS:
+        for number, ring in enumerate(build_rings(constellation)):
+            selector = f"{{3'd{constellation.ident}, 3'd{number}}}:"
+            lines.append(case_line(selector, f"points = 6'd{len(ring)};", 14))
+    lines += [
+        case_line("default:", "points = 6'd0;", 14),
+        "    endcase",
+        "    return points;",
+        "  endfunction",
+    ]
+    return lines
+
+
+def render_ring_radius():
+    lines = sv_section("Ring start radius")
+    lines += [
+        "  function automatic logic [18:0] ring_radius(input logic [2:0] constellation, input logic [2:0] ring);",
+        "    logic [18:0] radius;",
+        "    case ({constellation, ring})",
+    ]
+    for constellation in CONSTELLATIONS:
+        for number, ratio in enumerate(constellation.ratios):
+            selector = f"{{3'd{constellation.ident}, 3'd{number}}}:"
+            radius = initial_radius(ratio, constellation.ratios[-1])
+            lines.append(case_line(selector, f"radius = 19'd{radius};", 14))
+    lines += [
+        case_line("default:", "radius = 19'd0;", 14),
+        "    endcase",
+        "    return radius;",
+        "  endfunction",
+    ]
+    return lines
+
+
+def render_point_entry():
+    lines = sv_section("Point label and phase")
+    lines += [
+        "  function automatic logic [19:0] point_entry(input logic [2:0] constellation, input logic [2:0] ring,",
+        "                                              input logic [5:0] index);",
+        "    logic [19:0] entry;",
+        "    case ({constellation, ring, index})",
+    ]
+    for constellation in CONSTELLATIONS:
+        for number, ring in enumerate(build_rings(constellation)):
+            for position, (phase, label) in enumerate(ring):
+                selector = f"{{3'd{constellation.ident}, 3'd{number}, 6'd{position}}}:"
+                statement = f"entry = {{8'd{label}, 12'd{quantize_phase(phase)}}};"
+                lines.append(case_line(selector, statement, 22))
+    lines += [
+        case_line("default:", "entry = 20'd0;", 22),
+        "    endcase",
+        "    return entry;",
+        "  endfunction",
+    ]
+    return lines
+
+
+def render_package():
+    rule = "// " + "=" * 76
+    lines = [
+        rule,
+        "// demap_modcod_pkg.sv  MODCOD, ring and point ROM tables",
+        "// Generated by scripts/modcod_table.py, do not edit by hand",
+        rule,
+        "",
+        "package demap_modcod_pkg;",
+        "",
+        f"  localparam int MODCODS        = {len(MODCODS)};",
+        f"  localparam int CONSTELLATIONS = {len(CONSTELLATIONS)};",
+        f"  localparam int MAX_RINGS      = {MAX_RINGS};",
+        f"  localparam int MAX_POINTS     = {MAX_POINTS};",
+        "",
+        "  typedef struct packed {",
+        "    logic        supported;",
+        "    logic [3:0]  index;",
+        "    logic [2:0]  constellation;",
+        "    logic [2:0]  order_class;",
+        "    logic [3:0]  bits;",
+        "    logic [15:0] frame_symbols;",
+        "    logic [2:0]  perm7, perm6, perm5, perm4, perm3, perm2, perm1, perm0;",
+        "  } modcod_t;",
+    ]
+    for section in (render_modcod_lookup, render_ring_count, render_ring_points,
+                    render_ring_radius, render_point_entry):
+        lines += [""] + section()
+    lines += ["", "endpackage"]
+    return "\n".join(lines) + "\n"
+
+
+# ============================================================================
+# reStructuredText table
+# ============================================================================
+
+def format_pi(phase):
+    phase %= 2
+    if phase == 0:
+        return "0"
+    numerator = "π" if phase.numerator == 1 else f"{phase.numerator}π"
+    return numerator if phase.denominator == 1 else f"{numerator}/{phase.denominator}"
+
+
+def grid_table(header, rows):
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+
+    def rule(fill):
+        return "+" + "+".join(fill * (width + 2) for width in widths) + "+"
+
+    def line(row):
+        return "| " + " | ".join(text.ljust(width) for text, width in zip(row, widths)) + " |"
+
+    out = [rule("-"), line(header), rule("=")]
+    for row in rows:
+        out += [line(row), rule("-")]
+    return out
+
+
+def modcod_rows():
+    rows = []
+    for modcod in MODCODS:
+        bypass = modcod.name in INTERLEAVER_BYPASS
+        found = straddles(modcod)
+        rows.append([
+            str(modcod.index),
+            f"{modcod.code} ({modcod.code + 1})",
+            modcod.name,
+            str(modcod.constellation),
+            str(modcod_bits(modcod)),
+            f"{modcod.symbols:,}",
+            "none" if bypass else f"{modcod.symbols:,}",
+            "none" if bypass else "".join(str(column) for column in modcod.perm),
+            str(len(found)),
+            ", ".join(f"{head}/{tail}" for _, _, head, tail in found) or "none",
+        ])
+    return rows
+
+
+def straddle_rows():
+    rows = []
+    for modcod in MODCODS:
+        for column, word, head, tail in straddles(modcod):
+            rows.append([modcod.name, str(column), f"{word:,}", str(head), str(tail)])
+    return rows
+
+
+def ring_rows():
+    rows = []
+    for constellation in CONSTELLATIONS:
+        for number, ring in enumerate(build_rings(constellation)):
+            ratio = constellation.ratios[number]
+            phase, _ = ring[0]
+            rows.append([
+                str(constellation.ident),
+                constellation.name,
+                str(number),
+                ratio,
+                str(len(ring)),
+                f"{initial_radius(ratio, constellation.ratios[-1]):,}",
+                str(quantize_phase(phase)),
+                format_pi(phase),
+            ])
+    return rows
+
+
+DOC_OPENING = """\
+.. Generated by scripts/modcod_table.py, do not edit by hand.
+
+MODCOD table
+~~~~~~~~~~~~
+
+The MODCOD table is a ROM in package ``demap_modcod_pkg``, read through ``modcod_lookup``.
+A code that is not listed returns an entry with ``supported`` low and every other field
+zero. The column order is written perm[0] first, so its first digit is the column that
+supplies y\\ :sub:`0`. The supported MODCODs are listed below, with the PLS code for
+frames with pilots in brackets.
+"""
+
+DOC_STRADDLES = f"""\
+A column of R rows starts inside a buffer word wherever R is not a multiple of
+{LLRS_PER_WORD}. The head of such a straddling word is the last LLRs of the previous column,
+and its tail is the first rows of the new column. The straddling words of a frame are
+listed below, and no other MODCOD has any.
+"""
+
+DOC_RINGS = """\
+The rings of each constellation are listed below, numbered from the innermost outwards.
+The ratio is the ring radius relative to the innermost ring, and R\\ :sub:`init` is the
+start radius of the ring (19-bit unsigned, 6 fractional bits), computed as
+
+.. math::
+
+   R_{init,j} = \\mathrm{round}\\left(\\frac{ratio_j}{ratio_{outer}} \\cdot 1536 \\cdot 1.6467602581 \\cdot 64\\right)
+
+with halves rounded up. Point 0 of a ring is the point with the smallest phase in [0, 2π).
+Phases are rounded to the nearest 12-bit LSB (2π/4096), halves up, modulo 4096. The phase
+and label of every point are held in the package and are read through ``point_entry``.
+"""
+
+DOC_CLOSING = """\
+Ring ratios, labels and phases are those of ETSI EN 302 307-1, clause 5.4 (QPSK, 8PSK,
+16APSK and 32APSK), and ETSI EN 302 307-2, clause 5.4 (64APSK, 128APSK and 256APSK).
+"""
+
+
+def render_doc():
+    out = DOC_OPENING.splitlines() + [""]
+    out += grid_table(
+        ["Index", "PLS code", "MODCOD", "Constellation", "Bits", "Frame symbols",
+         "Rows per column", "Column order", "Straddling words", "Head/tail split"],
+        modcod_rows(),
+    )
+    out += [""] + DOC_STRADDLES.splitlines() + [""]
+    out += grid_table(["MODCOD", "Column", "Word", "Head LLRs", "Tail LLRs"], straddle_rows())
+    out += [""] + DOC_RINGS.splitlines() + [""]
+    out += grid_table(
+        ["Id", "Constellation", "Ring", "Ratio", "Points", "R_init", "Point 0 phase (LSB)", "Point 0 phase"],
+        ring_rows(),
+    )
+    out += [""] + DOC_CLOSING.splitlines()
+    return "\n".join(out) + "\n"
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    faults = check_data()
+    if faults:
+        for fault in faults:
+            print(f"modcod_table: {fault}", file=sys.stderr)
+        return 1
+    PACKAGE_PATH.parent.mkdir(parents=True, exist_ok=True)
+    DOC_PATH.parent.mkdir(parents=True, exist_ok=True)
+    PACKAGE_PATH.write_text(render_package(), encoding="utf-8")
+    DOC_PATH.write_text(render_doc(), encoding="utf-8")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
