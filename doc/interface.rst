@@ -120,6 +120,8 @@ wide at word addresses. Accesses with ``hsize`` other than 2 (word), and
 accesses to addresses not listed, get a two-cycle ERROR response and have no
 effect. Writes to read-only registers are ignored with an OKAY response.
 Reserved bits read as zero. Outside a read data phase ``hrdata`` is zero.
+A word address with ``haddr[1:0]`` other than 0 also gets an ERROR response,
+and a BUSY transfer is treated as IDLE.
 
 ==========  ==================  ======  ============  ===================================================
 Address     Name                Access  Reset         Fields
@@ -127,7 +129,7 @@ Address     Name                Access  Reset         Fields
 0x000       ID                  RO      0x4C50_0100   identification
 0x004       TRACK_GAIN          RW      0x0000_1010   [7:0] RADIUS_GAIN (GR), [15:8] PHASE_GAIN (GP)
 0x008       CLIP                RW      0x0CCC_CCCC   4-bit clip level per order class, class c in [4c+3:4c]
-0x00C       STATUS              RO      0x0000_0000   [0] CORE_READY, [1] CONFIG_BUSY, [2] SNAPSHOT_BUSY
+0x00C       STATUS              RO      see 5.1       [0] CORE_READY, [1] CONFIG_BUSY, [2] SNAPSHOT_BUSY
 0x010       SNAPSHOT            WO      0             write 1 to bit 0 to take a counter snapshot
 0x020       FRAMES_OUT          RO      0             frames whose last beat has left
 0x024       FRAMES_DROPPED      RO      0             frames dropped for want of a buffer
@@ -148,7 +150,11 @@ the core by a four-phase level handshake, which takes the values as they are
 when the transfer starts. A write during a transfer is carried by a further
 transfer that follows it. STATUS.CONFIG_BUSY is high from a write until the
 core holds the values read back. The core applies its copy from the next
-``sym_sof``, so a frame uses one configuration throughout. A frame whose
+``sym_sof``, so a frame uses one configuration throughout. The transfers
+that follow a reset also set CONFIG_BUSY, so STATUS reads 0x0000_0002 just
+after a bus reset and until the first transfer has completed. A core reset,
+however short, makes the core side ask for the configuration again, and the
+core copies load the held values from the next transfer. A frame whose
 ``sym_sof`` comes 40 ``hclk`` cycles after the last write, with the core out
 of reset, uses the written values.
 
@@ -160,7 +166,8 @@ cleared by a core reset. Writing 1 to SNAPSHOT.0 copies all five counters at
 one instant into the snapshot that the counter registers read.
 STATUS.SNAPSHOT_BUSY is high until the copy can be read. A SNAPSHOT write
 while a snapshot is busy is ignored. A read during a snapshot returns the
-previous snapshot. Counter registers read zero while STATUS.CORE_READY is low.
+previous snapshot. Counter registers read zero while STATUS.CORE_READY is low,
+and after a bus reset until the first snapshot has completed.
 A snapshot requested while the core is in reset completes after the core
 leaves reset. The snapshot held on the ``hclk`` side has no reset, so a core
 reset during a snapshot never tears a read.
