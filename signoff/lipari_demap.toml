@@ -1,0 +1,115 @@
+# ============================================================================
+# lipari_demap.toml  Sign-off configuration of the base revision
+# ============================================================================
+
+include = "signoff/lipari_demap.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/lipari_demap.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Port budgets the specification leaves open
+# ============================================================================
+
+# Scan ports carry no budget in the specification. They get 40% of their
+# clock's period, as the SDC sets them.
+[[timing.port]]
+name      = ["scan_in[15]", "scan_out[15]"]
+modes     = ["func"]
+input_ns  = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# In shift every port keeps its functional budget, and scan ports take 40%
+# of the 10 ns shift period.
+[[timing.port]]
+name      = ["sym_*", "llr_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["h*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "asynchronous resets, each released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "scan_mode makes the reset synchronizers transparent, so the reset pins drive the registers directly while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_config.config_request", "u_regs.u_config.config_ack", "u_regs.u_config.config_stale",
+          "u_regs.u_snapshot.snapshot_request", "u_regs.u_snapshot.snapshot_ack", "u_core_reset.stage2"]
+reason = "handshake control bits and the core's reset state, each through demap_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_config.config_hold", "u_regs.u_snapshot.counter_hold"]
+reason = "configuration and counter words held stable behind their handshakes"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+mode     = "func"
+workload = "test=workload"
