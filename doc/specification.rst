@@ -162,7 +162,12 @@ Update, with the 8-bit gains GR and GP of the symbol's frame:
    R[j] = clamp(R[j] + ((er * GR) >> 8), 0, 2^19 - 1)
    P[j] = (P[j] + ((ep * GP) >> 8)) mod 2^18
 
-Each symbol of a supported frame makes exactly one update.
+Each symbol of a supported frame makes exactly one update. The errors er
+and ep are computed from the state that the symbol was decided with
+(section 3.3). The step is added to the ring's state as it stands when the
+update lands, so it includes the steps of earlier symbols still in flight,
+and the clamp and the modulo apply to that sum. Updates land in capture
+order.
 
 3.3 Tracker loop timing and frame changes
 -----------------------------------------
