@@ -107,10 +107,12 @@ frame is dropped, none of it leaves on ``llr_``, and FRAMES_DROPPED is
 incremented. A buffer whose frame was truncated is free at once. A buffer is
 free again once the last word of its frame has been read out of the SRAM.
 
-The LDPC decoder may hold ``llr_ready`` low for a number of cycles per
-256APSK frame, while 256APSK frames arrive back to back, without any loss.
-That limit is ``STALL_LIMIT``, given in section 8 from the measured latency.
-One cycle more drops a frame.
+While 256APSK frames arrive back to back, the LDPC decoder may hold
+``llr_ready`` low for up to ``STALL_LIMIT`` cycles in one stretch without any
+loss, counted from the first beat of a frame. A stall one cycle longer drops
+exactly one frame. A stall repeated in every frame is lossless for any
+number of frames up to 5,400 cycles, the drain's own bound of
+8,100 - 2,700 cycles. The figures are given in section 8.
 
 5. Registers
 ============
@@ -216,9 +218,17 @@ functional mode both are 0.
 
 The following figures come from the RTL and are measured by the testbench.
 
-=====================  ======  =================================================
+=====================  ======  ==========================================================
 Figure                 Value   Meaning
-=====================  ======  =================================================
-STALL_LIMIT            TBD     llr_ready low cycles per 256APSK frame without loss
-L                      TBD     cycles from a frame's last symbol to its last write
-=====================  ======  =================================================
+=====================  ======  ==========================================================
+LATENCY                20      cycles from a captured symbol to its LLRs at the packer
+L                      33      cycles from a 256APSK frame's last symbol to its last write
+STALL_LIMIT            5,414   longest single llr_ready stall without loss (256APSK)
+=====================  ======  ==========================================================
+
+L is LATENCY + 13 for 256APSK, because the last symbol leaves eight words
+to be written one a cycle. The stall limit follows from the buffer hand-over
+and does not depend on L. Frame n + 2 asks for a buffer LATENCY + 5
+cycles after its row 23 is captured, and frame n's buffer is free once its
+last word is read, 2,714 + LATENCY cycles after its last symbol when there
+is no stall. The limit is therefore 8,128 - 2,714 = 5,414 cycles.
