@@ -391,3 +391,21 @@ AHB-Lite                 1.8 ns      1.8 ns      hclk
 The SRAM inputs need 50 ps of hold. The write data and address are one net
 per bit for all 12 banks of a band, so one delay chain at the root of each
 net covers all its pins.
+
+8. Size
+=======
+
+The first synthesis of the complete RTL (slow corner, LVT, RVT and SLVT,
+flat) gave the following counts. ``CANDIDATES`` was then set to 12, the value
+within 12 to 24 that comes nearest the planned 50,000 cells. All counts are
+standard cells, the 24 macros apart, and are estimates until placement.
+
+==============  ===========  ================  ==========  ==========
+CANDIDATES      Cells        Cell area (um2)   Registers   SLVT share
+==============  ===========  ================  ==========  ==========
+16              60,535       8,140             9,150       17.9%
+12              52,169       7,111             8,554       14.9%
+==============  ===========  ================  ==========  ==========
+
+The datapath alone grows by about 2,100 cells per candidate, so 12 is the
+nearest value the range allows. The runs are recorded in ``runs/``.

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lipari_demap #(
-    parameter int CANDIDATES = 16
+    parameter int CANDIDATES = 12
 ) (
     input  logic         clk,
     input  logic         rst_n,
