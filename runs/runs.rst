@@ -1,0 +1,19 @@
+.. ============================================================================
+.. runs.rst  Table of layout runs
+.. ============================================================================
+
+Runs
+====
+
+Every layout run that decided something is listed below, newest last. WNS
+and TNS are setup in mode ``func`` at the slow corner, hold is the worst hold
+slack over both corners, and area is the standard-cell area. A dash means the
+stage did not produce the figure.
+
+======  =========  ======================  ========  =========  ========  =========  =====  ==========  ===========================
+Run     Commit     Stage reached           WNS (ps)  TNS (ns)   Hold      Overflow   DRC    Area (um2)  Record
+======  =========  ======================  ========  =========  ========  =========  =====  ==========  ===========================
+T1      (early)    detailed placement      -88.6     -3.83      -         -          -      9,825       trial_placement.rst
+T2      (early)    detailed placement      -76.8     -3.15      -         -          -      8,140       trial_placement.rst
+T3      ad6ea24    detailed placement      -18.3     -0.11      -         -          -      7,111       trial_placement.rst
+======  =========  ======================  ========  =========  ========  =========  =====  ==========  ===========================
