@@ -23,24 +23,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lipari_demap_tb",
-    "files": ["tb/demap_model_pkg.sv", "tb/lipari_demap_tb.sv"],
+    "files": [
+      "tb/demap_model_pkg.sv",
+      "tb/lipari_demap_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=psk +seed=1",
+      "+test=apsk +seed=2",
+      "+test=apsk128 +seed=3",
+      "+test=stall +seed=4",
+      "+test=qpsk +seed=5",
+      "+test=resets +seed=6",
+      "+test=tracker +seed=7",
+      "+test=frames +seed=8",
+      "+test=regs +seed=9",
+      "+test=noise +seed=10",
+      "+test=mix +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/demap_model_pkg.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

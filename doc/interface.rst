@@ -108,11 +108,12 @@ incremented. A buffer whose frame was truncated is free at once. A buffer is
 free again once the last word of its frame has been read out of the SRAM.
 
 While 256APSK frames arrive back to back, the LDPC decoder may hold
-``llr_ready`` low for up to ``STALL_LIMIT`` cycles in one stretch without any
-loss, counted from the first beat of a frame. A stall one cycle longer drops
-exactly one frame. A stall repeated in every frame is lossless for any
-number of frames up to 5,400 cycles, the drain's own bound of
-8,100 - 2,700 cycles. The figures are given in section 8.
+``llr_ready`` low for ``STALL_LIMIT`` cycles in every frame, counted from the
+frame's first beat, without any loss, for any number of frames. This is the
+drain's own bound of 8,100 - 2,700 cycles. One cycle more in every frame
+uses up the slack of the buffer hand-over and drops exactly one frame within
+about 15 frames. A single stall, with no stall in the frames around it, may
+last up to ``SINGLE_STALL_LIMIT`` cycles. The figures are given in section 8.
 
 5. Registers
 ============
@@ -151,7 +152,7 @@ once, so a read returns the new value. The configuration is then carried to
 the core by a four-phase level handshake, which takes the values as they are
 when the transfer starts. A write during a transfer is carried by a further
 transfer that follows it. STATUS.CONFIG_BUSY is high from a write until the
-core holds the values read back. The core applies its copy from the next
+core holds the values read back, and while the core is in reset. The core applies its copy from the next
 ``sym_sof``, so a frame uses one configuration throughout. The transfers
 that follow a reset also set CONFIG_BUSY, so STATUS reads 0x0000_0002 just
 after a bus reset and until the first transfer has completed. A core reset,
@@ -216,19 +217,23 @@ functional mode both are 0.
 8. Measured figures
 ===================
 
-The following figures come from the RTL and are measured by the testbench.
+The following figures were measured on the RTL. The testbench's ``stall`` run
+tests STALL_LIMIT and one cycle past it. The others come from unit
+simulations of the deinterleaver and are not tested by the testbench.
 
 =====================  ======  ==========================================================
 Figure                 Value   Meaning
 =====================  ======  ==========================================================
 LATENCY                20      cycles from a captured symbol to its LLRs at the packer
 L                      33      cycles from a 256APSK frame's last symbol to its last write
-STALL_LIMIT            5,414   longest single llr_ready stall without loss (256APSK)
+STALL_LIMIT            5,400   llr_ready stall in every 256APSK frame without loss
+SINGLE_STALL_LIMIT     5,414   longest single llr_ready stall without loss (256APSK)
 =====================  ======  ==========================================================
 
 L is LATENCY + 13 for 256APSK, because the last symbol leaves eight words
-to be written one a cycle. The stall limit follows from the buffer hand-over
-and does not depend on L. Frame n + 2 asks for a buffer LATENCY + 5
+to be written one a cycle. The single-stall limit follows from the buffer
+hand-over and does not depend on L. Frame n + 2 asks for a buffer LATENCY + 5
 cycles after its row 23 is captured, and frame n's buffer is free once its
 last word is read, 2,714 + LATENCY cycles after its last symbol when there
-is no stall. The limit is therefore 8,128 - 2,714 = 5,414 cycles.
+is no stall. The single-stall limit is therefore 8,128 - 2,714 = 5,414 cycles, and the
+14 cycles above 5,400 are the slack that a repeated longer stall uses up.

@@ -192,7 +192,7 @@ truncated or dropped still update the tracker.
 3.4 Candidate array
 -------------------
 
-``CANDIDATES`` (C, a top-level parameter from 12 to 24, default 16) sets the
+``CANDIDATES`` (C, a top-level parameter from 12 to 24, set to 12) sets the
 number of candidates. With ``S1 = floor(5 C / 16)`` and ``S0 = C - 2 S1``, the
 decided ring j has S0 slots, and rings j - 1 and j + 1 have S1 slots each.
 Candidates are numbered in this order: the decided ring's slots 0 to S0 - 1,

@@ -1,0 +1,470 @@
+// ============================================================================
+// demap_model_pkg.sv  Bit-exact reference model of the demapper
+// ============================================================================
+
+package demap_model_pkg;
+
+  import demap_modcod_pkg::*;
+
+  // Candidates of the design's default build
+  localparam int     CANDIDATES     = 12;
+  localparam int     SIDE_SLOTS     = (5 * CANDIDATES) / 16;
+  localparam int     CENTRE_SLOTS   = CANDIDATES - 2 * SIDE_SLOTS;
+  localparam int     LOOP_DISTANCE  = 6;
+  localparam int     PADDED_BITS    = 64806;
+  localparam int     FRAME_WORDS    = 2700;
+  localparam int     WORD_LLRS      = 24;
+  localparam longint RADIUS_MAX     = (64'd1 << 19) - 1;
+  localparam longint DISTANCE_MAX   = (64'd1 << 20) - 1;
+
+  // ==========================================================================
+  // Integer arithmetic
+  // ==========================================================================
+
+  function automatic longint modulo(longint value, longint base);
+    longint result;
+    result = value % base;
+    if (result < 0)
+      result += base;
+    return result;
+  endfunction
+
+  function automatic longint as_signed(longint value, int width);
+    longint half;
+    half = 64'd1 << (width - 1);
+    if (value >= half)
+      return value - 2 * half;
+    return value;
+  endfunction
+
+  function automatic longint min2(longint a, longint b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic longint atan_step(int i);
+    case (i)
+      0:       return 8192;
+      1:       return 4836;
+      2:       return 2555;
+      3:       return 1297;
+      4:       return 651;
+      5:       return 326;
+      6:       return 163;
+      7:       return 81;
+      8:       return 41;
+      9:       return 20;
+      10:      return 10;
+      11:      return 5;
+      12:      return 3;
+      13:      return 1;
+      14:      return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Constellation access
+  // ==========================================================================
+
+  function automatic int rings_of(int constellation);
+    return int'(ring_count(3'(constellation)));
+  endfunction
+
+  function automatic int points_of(int constellation, int ring);
+    return int'(ring_points(3'(constellation), 3'(ring)));
+  endfunction
+
+  function automatic longint radius_init(int constellation, int ring);
+    return longint'(ring_radius(3'(constellation), 3'(ring)));
+  endfunction
+
+  function automatic int point_label(int constellation, int ring, int index);
+    logic [19:0] entry;
+    entry = point_entry(3'(constellation), 3'(ring), 6'(index));
+    return int'(entry[19:12]);
+  endfunction
+
+  function automatic int point_phase(int constellation, int ring, int index);
+    logic [19:0] entry;
+    entry = point_entry(3'(constellation), 3'(ring), 6'(index));
+    return int'(entry[11:0]);
+  endfunction
+
+  function automatic int column_of(modcod_t entry, int bit_index);
+    logic [23:0] columns;
+    columns = {entry.perm7, entry.perm6, entry.perm5, entry.perm4,
+               entry.perm3, entry.perm2, entry.perm1, entry.perm0};
+    return int'(columns[3 * bit_index +: 3]);
+  endfunction
+
+  // Codeword position of LLR bit_index of row
+  function automatic int llr_position(modcod_t entry, int row, int bit_index);
+    if (entry.bits == 2)
+      return 2 * row + bit_index;
+    return column_of(entry, bit_index) * int'(entry.frame_symbols) + row;
+  endfunction
+
+  // ==========================================================================
+  // Polar front end
+  // ==========================================================================
+
+  function automatic void polar(input int sample_i, input int sample_q,
+                                output int amplitude, output int theta);
+    longint x;
+    longint y;
+    longint z;
+    longint x_next;
+    longint y_next;
+
+    if (sample_i < 0) begin
+      x = -4 * longint'(sample_i);
+      y = -4 * longint'(sample_q);
+      z = 32768;
+    end else begin
+      x = 4 * longint'(sample_i);
+      y = 4 * longint'(sample_q);
+      z = 0;
+    end
+
+    for (int i = 0; i < 16; i++) begin
+      if (y >= 0) begin
+        x_next = x + (y >>> i);
+        y_next = y - (x >>> i);
+        z      = modulo(z + atan_step(i), 65536);
+      end else begin
+        x_next = x - (y >>> i);
+        y_next = y + (x >>> i);
+        z      = modulo(z - atan_step(i), 65536);
+      end
+      x = x_next;
+      y = y_next;
+    end
+
+    amplitude = int'(min2(8191, (x + 2) >>> 2));
+    theta     = int'(modulo((z + 8) >>> 4, 4096));
+  endfunction
+
+  // ==========================================================================
+  // Expected frame
+  // ==========================================================================
+
+  class demap_frame;
+    int         number;
+    logic [7:0] code;
+    modcod_t    entry;
+    int         noise;
+    int         clip;
+    int         gain_radius;
+    int         gain_phase;
+    int         rows;
+    int         captured;
+    longint     first_edge;
+    longint     first_word_edge;
+    longint     last_edge;
+    byte        llr [PADDED_BITS];
+
+    function new();
+      foreach (llr[position])
+        llr[position] = 0;
+    endfunction
+
+    function logic [119:0] word(int index);
+      logic [119:0] packed_word;
+      packed_word = '0;
+      for (int k = 0; k < WORD_LLRS; k++)
+        packed_word[5 * k +: 5] = 5'(llr[WORD_LLRS * index + k]);
+      return packed_word;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Demapper model
+  // ==========================================================================
+
+  typedef struct {
+    longint cycle;
+    int     ring;
+    longint radius_step;
+    longint phase_step;
+  } tracker_update_t;
+
+  class demap_model;
+
+    // Tracker
+    longint          radius [8];
+    longint          correction [8];
+    tracker_update_t in_flight [$];
+    bit              epoch_open;
+    int              epoch_constellation;
+
+    // Frames
+    demap_frame open_frame;
+    demap_frame completed [$];
+    int         next_number;
+
+    // Counters
+    longint frames_truncated;
+    longint frames_unsupported;
+    longint symbols_ignored;
+
+    // Tables
+    int sine [256];
+    int ring_total [8];
+    int ring_size [8][8];
+    int label_table [8][8][64];
+    int phase_table [8][8][64];
+
+    function new();
+      for (int k = 0; k < 256; k++)
+        sine[k] = int'(4096.0 * $sin(3.14159265358979323846 * real'(8 * k + 4) / 4096.0));
+      for (int c = 0; c < 8; c++) begin
+        ring_total[c] = rings_of(c);
+        for (int r = 0; r < 8; r++) begin
+          ring_size[c][r] = points_of(c, r);
+          for (int p = 0; p < 64; p++) begin
+            label_table[c][r][p] = point_label(c, r, p);
+            phase_table[c][r][p] = point_phase(c, r, p);
+          end
+        end
+      end
+      reset();
+    endfunction
+
+    function void reset();
+      epoch_open         = 0;
+      open_frame         = null;
+      frames_truncated   = 0;
+      frames_unsupported = 0;
+      symbols_ignored    = 0;
+      in_flight.delete();
+      completed.delete();
+      foreach (radius[ring]) begin
+        radius[ring]     = 0;
+        correction[ring] = 0;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Frame rules
+    // ------------------------------------------------------------------------
+
+    function void capture(longint cycle, bit sof, int sample_i, int sample_q,
+                          logic [7:0] code, int noise,
+                          logic [31:0] gain_word, logic [31:0] clip_word);
+      modcod_t entry;
+
+      if (sof) begin
+        entry = modcod_lookup(code);
+
+        if (open_frame != null) begin
+          frames_truncated++;
+          open_frame = null;
+        end
+
+        if (!entry.supported) begin
+          frames_unsupported++;
+          symbols_ignored++;
+          return;
+        end
+
+        if (!epoch_open || int'(entry.constellation) != epoch_constellation)
+          start_epoch(int'(entry.constellation));
+
+        open_frame                 = new();
+        open_frame.number        = next_number++;
+        open_frame.code            = {code[7:1], 1'b0};
+        open_frame.entry           = entry;
+        open_frame.noise           = noise;
+        open_frame.clip            = int'(clip_word[4 * int'(entry.order_class) +: 4]);
+        open_frame.gain_radius     = int'(gain_word[7:0]);
+        open_frame.gain_phase      = int'(gain_word[15:8]);
+        open_frame.rows            = int'(entry.frame_symbols);
+        open_frame.captured        = 0;
+        open_frame.first_edge      = cycle;
+        open_frame.first_word_edge = cycle;
+      end else if (open_frame == null) begin
+        symbols_ignored++;
+        return;
+      end
+
+      demap(cycle, sample_i, sample_q);
+
+      open_frame.last_edge = cycle;
+      if (open_frame.captured == WORD_LLRS - 1)
+        open_frame.first_word_edge = cycle;
+      open_frame.captured++;
+      if (open_frame.captured == open_frame.rows) begin
+        completed.push_back(open_frame);
+        open_frame = null;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Tracker
+    // ------------------------------------------------------------------------
+
+    function void start_epoch(int constellation);
+      epoch_open          = 1;
+      epoch_constellation = constellation;
+      in_flight.delete();
+      for (int ring = 0; ring < 8; ring++) begin
+        radius[ring]     = (ring < ring_total[constellation]) ? radius_init(constellation, ring) : 0;
+        correction[ring] = 0;
+      end
+    endfunction
+
+    function void land_updates(longint cycle);
+      tracker_update_t update;
+      while (in_flight.size() > 0 && in_flight[0].cycle <= cycle - LOOP_DISTANCE) begin
+        update = in_flight.pop_front();
+        radius[update.ring] = radius[update.ring] + update.radius_step;
+        if (radius[update.ring] < 0)
+          radius[update.ring] = 0;
+        if (radius[update.ring] > RADIUS_MAX)
+          radius[update.ring] = RADIUS_MAX;
+        correction[update.ring] = modulo(correction[update.ring] + update.phase_step, 1 << 18);
+      end
+    endfunction
+
+    function int nearest_index(int constellation, int ring, int theta);
+      longint offset;
+      longint count;
+      count  = ring_size[constellation][ring];
+      offset = modulo(theta - (correction[ring] >>> 6) - phase_table[constellation][ring][0], 4096);
+      return int'(modulo((offset * count + 2048) >>> 12, count));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Candidate distance
+    // ------------------------------------------------------------------------
+
+    function longint distance(int amplitude, int theta, int ring, int psi);
+      longint delta;
+      longint index;
+      longint half_chord;
+      longint chord_square;
+      longint ring_amplitude;
+      longint radial;
+      longint product;
+
+      delta          = as_signed(modulo(theta - (correction[ring] >>> 6) - psi, 4096), 12);
+      index          = min2((delta < 0) ? -delta : delta, 2047) >>> 3;
+      half_chord     = sine[index];
+      chord_square   = (half_chord * half_chord) >>> 11;
+      ring_amplitude = radius[ring] >>> 6;
+      radial         = amplitude - ring_amplitude;
+      product        = (amplitude * ring_amplitude) >>> 10;
+      return min2(DISTANCE_MAX, (radial * radial + ((product * chord_square) >>> 1)) >>> 4);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // One symbol of a supported frame
+    // ------------------------------------------------------------------------
+
+    function void demap(longint cycle, int sample_i, int sample_q);
+      int     constellation;
+      int     rings;
+      int     bits;
+      int     amplitude;
+      int     theta;
+      longint scaled;
+      int     decided;
+      int     centre;
+      int     ring;
+      int     slots;
+      int     offset;
+      int     count;
+      int     nearest;
+      int     index;
+      int     position;
+      bit     valid [CANDIDATES];
+      int     label [CANDIDATES];
+      longint cost [CANDIDATES];
+      int     slot;
+      int     best;
+      longint threshold;
+      longint nearest_gap;
+      longint magnitude;
+      int     own;
+      longint error_radius;
+      longint error_phase;
+      int     psi;
+
+      constellation = int'(open_frame.entry.constellation);
+      rings         = ring_total[constellation];
+      bits          = int'(open_frame.entry.bits);
+
+      polar(sample_i, sample_q, amplitude, theta);
+      land_updates(cycle);
+
+      // Ring decision
+      scaled  = longint'(amplitude) << 6;
+      decided = 0;
+      for (int k = 0; k <= rings - 2; k++)
+        if (2 * scaled > radius[k] + radius[k + 1])
+          decided++;
+      centre = nearest_index(constellation, decided, theta);
+
+      // Candidates
+      slot = 0;
+      for (int group = 0; group < 3; group++) begin
+        ring  = (group == 0) ? decided : (group == 1) ? decided - 1 : decided + 1;
+        slots = (group == 0) ? CENTRE_SLOTS : SIDE_SLOTS;
+        if (ring >= 0 && ring < rings) begin
+          count   = ring_size[constellation][ring];
+          nearest = nearest_index(constellation, ring, theta);
+        end
+        for (int s = 0; s < slots; s++) begin
+          offset      = (s % 2 == 1) ? (s + 1) / 2 : -(s / 2);
+          valid[slot] = 0;
+          label[slot] = 0;
+          cost[slot]  = 0;
+          if (ring >= 0 && ring < rings && s < count) begin
+            index       = int'(modulo(nearest + offset, count));
+            valid[slot] = 1;
+            label[slot] = label_table[constellation][ring][index];
+            cost[slot]  = distance(amplitude, theta, ring, phase_table[constellation][ring][index]);
+          end
+          slot++;
+        end
+      end
+
+      // Minima, window and clipping
+      best = -1;
+      for (int c = 0; c < CANDIDATES; c++)
+        if (valid[c] && (best < 0 || cost[c] < cost[best]))
+          best = c;
+
+      if (open_frame.noise == 0)
+        threshold = DISTANCE_MAX;
+      else
+        threshold = (longint'(open_frame.clip) << 14) / open_frame.noise;
+
+      for (int b = 0; b < bits; b++) begin
+        own         = (label[best] >> (bits - 1 - b)) & 1;
+        nearest_gap = -1;
+        for (int c = 0; c < CANDIDATES; c++)
+          if (valid[c] && cost[c] - cost[best] <= threshold && ((label[c] >> (bits - 1 - b)) & 1) != own)
+            if (nearest_gap < 0 || cost[c] - cost[best] < nearest_gap)
+              nearest_gap = cost[c] - cost[best];
+        if (nearest_gap < 0)
+          magnitude = open_frame.clip;
+        else
+          magnitude = min2(open_frame.clip, (nearest_gap * open_frame.noise + 8192) >>> 14);
+        position = llr_position(open_frame.entry, open_frame.captured, b);
+        open_frame.llr[position] = byte'((own != 0) ? -magnitude : magnitude);
+      end
+
+      // Tracker update, from the decision state
+      psi          = phase_table[constellation][decided][centre];
+      error_radius = scaled - radius[decided];
+      error_phase  = as_signed(modulo((longint'(theta) << 6) - correction[decided] - (longint'(psi) << 6), 1 << 18), 18);
+      in_flight.push_back('{cycle:        cycle,
+                            ring:        decided,
+                            radius_step: (error_radius * open_frame.gain_radius) >>> 8,
+                            phase_step:  (error_phase * open_frame.gain_phase) >>> 8});
+    endfunction
+
+  endclass
+
+endpackage

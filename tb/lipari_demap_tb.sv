@@ -1,0 +1,1807 @@
+// ============================================================================
+// lipari_demap_tb.sv  Self-checking testbench of lipari_demap
+// ============================================================================
+
+module lipari_demap_tb;
+
+  import demap_modcod_pkg::*;
+  import demap_model_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  // llr_ready low cycles per 256APSK frame without loss, measured on the RTL
+  localparam int          STALL_LIMIT      = 5400;
+
+  localparam real         HCLK_PERIOD_NS   = 4.0;
+  localparam real         CORDIC_GAIN      = 1.6467602581;
+  localparam real         PI               = 3.14159265358979323846;
+  localparam int          CONFIG_SETTLE    = 41;
+  localparam int          RESET_SETTLE     = 60;
+  localparam int          ACQUIRE_MARGIN   = 64;
+  localparam int          RELEASE_LEAD     = 16;
+  localparam int          OUTPUT_TIMEOUT   = 12000;
+  localparam longint      WATCHDOG_CYCLES  = 400000;
+
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_GAIN        = 12'h004;
+  localparam logic [11:0] ADDR_CLIP        = 12'h008;
+  localparam logic [11:0] ADDR_STATUS      = 12'h00C;
+  localparam logic [11:0] ADDR_SNAPSHOT    = 12'h010;
+  localparam logic [11:0] ADDR_OUT         = 12'h020;
+  localparam logic [11:0] ADDR_DROPPED     = 12'h024;
+  localparam logic [11:0] ADDR_TRUNCATED   = 12'h028;
+  localparam logic [11:0] ADDR_UNSUPPORTED = 12'h02C;
+  localparam logic [11:0] ADDR_IGNORED     = 12'h030;
+
+  localparam logic [31:0] ID_VALUE         = 32'h4C50_0100;
+  localparam logic [31:0] GAIN_RESET       = 32'h0000_1010;
+  localparam logic [31:0] CLIP_RESET       = 32'h0CCC_CCCC;
+  localparam logic [31:0] GAIN_MASK        = 32'h0000_FFFF;
+  localparam logic [31:0] CLIP_MASK        = 32'h0FFF_FFFF;
+
+  localparam logic [7:0]  CODE_QPSK        = 8'd16;
+  localparam logic [7:0]  CODE_8PSK_35     = 8'd48;
+  localparam logic [7:0]  CODE_8PSK_23     = 8'd52;
+  localparam logic [7:0]  CODE_16APSK_23   = 8'd72;
+  localparam logic [7:0]  CODE_16APSK_34   = 8'd76;
+  localparam logic [7:0]  CODE_32APSK      = 8'd96;
+  localparam logic [7:0]  CODE_64APSK      = 8'd184;
+  localparam logic [7:0]  CODE_128APSK     = 8'd200;
+  localparam logic [7:0]  CODE_256APSK     = 8'd204;
+
+  localparam int          READY_HIGH       = 0;
+  localparam int          READY_RANDOM     = 1;
+
+  localparam int          KEEP             = 0;
+  localparam int          MAY_DROP         = 2;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         hclk;
+  logic         hresetn;
+  logic         sym_valid;
+  logic         sym_sof;
+  logic [11:0]  sym_i;
+  logic [11:0]  sym_q;
+  logic [7:0]   sym_modcod;
+  logic [11:0]  sym_noise;
+  logic         llr_valid;
+  logic         llr_ready;
+  logic [119:0] llr_data;
+  logic         llr_sof;
+  logic         llr_eof;
+  logic [7:0]   llr_modcod;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  lipari_demap dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .sym_valid  (sym_valid),
+    .sym_sof    (sym_sof),
+    .sym_i      (sym_i),
+    .sym_q      (sym_q),
+    .sym_modcod (sym_modcod),
+    .sym_noise  (sym_noise),
+    .llr_valid  (llr_valid),
+    .llr_ready  (llr_ready),
+    .llr_data   (llr_data),
+    .llr_sof    (llr_sof),
+    .llr_eof    (llr_eof),
+    .llr_modcod (llr_modcod),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string      test_name;
+  int         seed           = 0;
+  int         max_errors     = 0;
+  int         stall_limit    = 0;
+  int         errors         = 0;
+  real        period_ns;
+  real        hclk_offset_ns;
+  longint     cycle          = 0;
+  demap_model model;
+  int         ready_mode     = 0;
+  int         ready_percent  = 100;
+  int         stall_left     = 0;
+
+  function automatic real now_ns();
+    return $realtime / 1ns;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0.3f ns, cycle %0d: %s", now_ns(), cycle, message);
+    if (errors >= max_errors) begin
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns * 0.5 * 1ns) clk = ~clk;
+  end
+
+  initial begin
+    int phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    hclk_offset_ns = 0.37 + 0.41 * real'(phase_seed % 7);
+    hclk = 1'b0;
+    #(hclk_offset_ns * 1ns);
+    forever #(HCLK_PERIOD_NS * 0.5 * 1ns) hclk = ~hclk;
+  end
+
+  // ==========================================================================
+  // Configuration seen by the core
+  // ==========================================================================
+
+  // Shadow of the register file, and the values that a frame starting after
+  // config_settle_ns runs with. A frame must never start inside a change.
+  logic [31:0] gain_register       = GAIN_RESET;
+  logic [31:0] clip_register       = CLIP_RESET;
+  logic [31:0] core_gain           = GAIN_RESET;
+  logic [31:0] core_clip           = CLIP_RESET;
+  real         config_settle_ns    = 0.0;
+  bit          config_blocked_bus  = 1;
+  bit          config_blocked_core = 1;
+
+  function automatic void config_changed(real settle_ns);
+    if (gain_register != core_gain || clip_register != core_clip) begin
+      core_gain = gain_register;
+      core_clip = clip_register;
+      if (settle_ns > config_settle_ns)
+        config_settle_ns = settle_ns;
+    end
+  endfunction
+
+  function automatic void config_written();
+    config_changed(now_ns() + CONFIG_SETTLE * HCLK_PERIOD_NS);
+    if (rst_n !== 1'b1)
+      config_blocked_core = 1;
+  endfunction
+
+  always @(negedge hresetn) begin
+    if (now_ns() < config_settle_ns)
+      config_blocked_bus = 1;
+    gain_register = GAIN_RESET;
+    clip_register = CLIP_RESET;
+  end
+
+  always @(posedge hresetn) begin
+    if (config_blocked_bus)
+      config_settle_ns = now_ns() + RESET_SETTLE * HCLK_PERIOD_NS;
+    config_blocked_bus = 0;
+    config_changed(now_ns() + RESET_SETTLE * HCLK_PERIOD_NS);
+  end
+
+  always @(negedge rst_n) begin
+    if (now_ns() < config_settle_ns)
+      config_blocked_core = 1;
+  end
+
+  always @(posedge rst_n) begin
+    if (config_blocked_core || gain_register != GAIN_RESET || clip_register != CLIP_RESET
+        || core_gain != GAIN_RESET || core_clip != CLIP_RESET)
+      if (now_ns() + RESET_SETTLE * HCLK_PERIOD_NS > config_settle_ns)
+        config_settle_ns = now_ns() + RESET_SETTLE * HCLK_PERIOD_NS;
+    config_blocked_core = 0;
+    config_changed(now_ns() + RESET_SETTLE * HCLK_PERIOD_NS);
+  end
+
+  task automatic wait_config_settled();
+    while (config_blocked_bus || config_blocked_core || now_ns() < config_settle_ns)
+      @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Symbol capture and model
+  // ==========================================================================
+
+  int core_release_edges = 0;
+  bit core_in_reset      = 0;
+  bit outputs_judged     = 0;
+
+  function automatic void capture_symbol();
+    modcod_t entry;
+
+    if (rst_n !== 1'b1) begin
+      if (!core_in_reset)
+        core_reset_seen();
+      core_in_reset      = 1;
+      core_release_edges = 0;
+      return;
+    end
+
+    core_in_reset = 0;
+    if (core_release_edges < 3)
+      core_release_edges++;
+    if (core_release_edges < 3 || sym_valid !== 1'b1)
+      return;
+
+    entry = modcod_lookup(sym_modcod);
+    if (sym_sof === 1'b1 && entry.supported)
+      if (config_blocked_bus || config_blocked_core || now_ns() < config_settle_ns)
+        fail("bench: a frame starts while the configuration is changing");
+
+    model.capture(cycle, sym_sof, int'($signed(sym_i)), int'($signed(sym_q)), sym_modcod,
+                  int'(sym_noise), core_gain, core_clip);
+  endfunction
+
+  // ==========================================================================
+  // Output check
+  // ==========================================================================
+
+  demap_frame   current;
+  demap_frame   last_dropped;
+  int           beat            = 0;
+  longint       frames_out      = 0;
+  longint       frames_dropped  = 0;
+  longint       lead_beat_cycle = 0;
+  longint       last_beat_cycle = 0;
+  longint       last_shown      = 0;
+  bit           ready_held_high = 0;
+  bit           previous_valid  = 0;
+  bit           previous_ready  = 0;
+  logic [119:0] previous_data   = '0;
+  logic [9:0]   previous_flags  = '0;
+  bit           previous_reset  = 0;
+
+  // Frames holding a buffer, by release window
+  longint held_release_low [$];
+  longint held_release_high [$];
+
+  // Outcome of the drop decision where the timing alone cannot tell, and
+  // stalls after the first or before the last beat, by frame number
+  int     drop_plan [int];
+  int     stall_plan [int];
+  int     end_stall_plan [int];
+  int     stall_every = 0;
+  int     stall_from  = 0;
+  int     may_drops   = 0;
+
+  longint output_first_cycle [$];
+  longint output_last_cycle [$];
+  longint first_beat_delay = 0;
+
+  function automatic void core_reset_seen();
+    model.reset();
+    current        = null;
+    beat           = 0;
+    frames_out     = 0;
+    frames_dropped = 0;
+    held_release_low.delete();
+    held_release_high.delete();
+  endfunction
+
+  function automatic bit predict_drop(demap_frame frame);
+    longint acquire_low;
+    longint acquire_high;
+    int     certain;
+    int     possible;
+
+    if (drop_plan.exists(frame.number))
+      return drop_plan[frame.number] != KEEP;
+
+    acquire_low  = frame.first_edge + 1;
+    acquire_high = frame.first_word_edge + ACQUIRE_MARGIN;
+    certain      = 0;
+    possible     = 0;
+    foreach (held_release_low[k]) begin
+      if (held_release_low[k] > acquire_high)
+        certain++;
+      else if (held_release_high[k] >= acquire_low)
+        possible++;
+    end
+    if (certain >= 2)
+      return 1;
+    if (certain + possible >= 2)
+      fail($sformatf("bench: cannot tell whether frame %0d is dropped", frame.number));
+    return 0;
+  endfunction
+
+  // A frame that may be dropped is taken to be the one on llr_ when the
+  // first beat matches it.
+  function automatic demap_frame next_frame();
+    demap_frame frame;
+    while (model.completed.size() > 0) begin
+      frame = model.completed.pop_front();
+      if (drop_plan.exists(frame.number) && drop_plan[frame.number] == MAY_DROP) begin
+        if (llr_data === frame.word(0))
+          return frame;
+        may_drops++;
+        stall_every = 0;
+      end else if (!predict_drop(frame)) begin
+        return frame;
+      end
+      frames_dropped++;
+      last_dropped = frame;
+    end
+    return null;
+  endfunction
+
+  // Name the frame that a wrong first beat belongs to
+  function automatic void identify_frame();
+    if (last_dropped != null && llr_data === last_dropped.word(0))
+      $display("  the beat is the first of frame %0d, which was expected to be dropped", last_dropped.number);
+    foreach (model.completed[k])
+      if (llr_data === model.completed[k].word(0))
+        $display("  the beat is the first of frame %0d, so frame %0d was dropped",
+                 model.completed[k].number, current.number);
+  endfunction
+
+  function automatic void report_word(logic [119:0] expected, logic [119:0] seen);
+    int position;
+    int shown;
+    shown = 0;
+    for (int k = 0; k < WORD_LLRS && shown < 6; k++)
+      if (expected[5 * k +: 5] !== seen[5 * k +: 5]) begin
+        position = WORD_LLRS * beat + k;
+        $display("  position %0d: expected %0d, seen %0d", position,
+                 $signed(expected[5 * k +: 5]), $signed(seen[5 * k +: 5]));
+        shown++;
+      end
+  endfunction
+
+  function automatic void take_beat();
+    logic [119:0] expected;
+
+    if (beat == 0) begin
+      current = next_frame();
+      if (current == null) begin
+        identify_frame();
+        fail("llr_ sends a beat when no frame is due");
+        return;
+      end
+      ready_held_high = 1;
+      output_first_cycle.push_back(cycle);
+      first_beat_delay = cycle - current.last_edge;
+      if (stall_plan.exists(current.number))
+        stall_left = stall_plan[current.number];
+      else if (stall_every > 0 && current.number >= stall_from)
+        stall_left = stall_every;
+    end
+
+    expected = current.word(beat);
+    if (llr_data !== expected) begin
+      $display("  frame %0d (code %0d), beat %0d", current.number, current.code, beat);
+      if (beat == 0)
+        identify_frame();
+      report_word(expected, llr_data);
+      fail("llr_data differs from the model");
+    end
+    if (llr_sof !== (beat == 0))
+      fail($sformatf("llr_sof is %b on beat %0d", llr_sof, beat));
+    if (llr_eof !== (beat == FRAME_WORDS - 1))
+      fail($sformatf("llr_eof is %b on beat %0d", llr_eof, beat));
+    if (llr_modcod !== current.code)
+      fail($sformatf("llr_modcod is %0d, frame code %0d", llr_modcod, current.code));
+
+    last_beat_cycle = cycle;
+    if (beat == FRAME_WORDS - 1 - RELEASE_LEAD)
+      lead_beat_cycle = cycle;
+    beat++;
+    if (beat == FRAME_WORDS - 1 && end_stall_plan.exists(current.number))
+      stall_left = end_stall_plan[current.number];
+    if (beat == FRAME_WORDS) begin
+      frames_out++;
+      output_last_cycle.push_back(cycle);
+      held_release_low.push_back(lead_beat_cycle - 4);
+      held_release_high.push_back(last_shown + 4);
+      if (held_release_low.size() > 2) begin
+        void'(held_release_low.pop_front());
+        void'(held_release_high.pop_front());
+      end
+      current = null;
+      beat    = 0;
+    end
+  endfunction
+
+  function automatic void check_output();
+    logic [9:0] flags;
+
+    flags = {llr_sof, llr_eof, llr_modcod};
+
+    if (outputs_judged) begin
+      if (llr_valid !== 1'b0 && llr_valid !== 1'b1)
+        fail("llr_valid is unknown");
+      if (llr_valid !== 1'b1 && (llr_data !== '0 || flags !== '0))
+        fail("llr_data, llr_sof, llr_eof or llr_modcod not zero while llr_valid is low");
+      if (previous_reset && rst_n !== 1'b1 && llr_valid !== 1'b0)
+        fail("llr_valid high in core reset");
+      if (previous_valid && !previous_ready && !previous_reset && rst_n === 1'b1)
+        if (llr_valid !== 1'b1 || llr_data !== previous_data || flags !== previous_flags)
+          fail("beat withdrawn or changed before it was taken");
+      if (current != null && rst_n === 1'b1 && ready_held_high && llr_valid !== 1'b1)
+        fail($sformatf("gap in frame %0d at beat %0d with llr_ready held high", current.number, beat));
+    end
+
+    // The last word has left the frame buffer once its beat is shown
+    if (current != null && beat == FRAME_WORDS - 1 && llr_valid === 1'b1 && !(previous_valid && !previous_ready))
+      last_shown = cycle;
+    if (rst_n === 1'b1 && llr_valid === 1'b1 && llr_ready === 1'b1)
+      take_beat();
+    if (llr_ready !== 1'b1)
+      ready_held_high = 0;
+
+    previous_valid = (llr_valid === 1'b1);
+    previous_ready = (llr_ready === 1'b1);
+    previous_data  = llr_data;
+    previous_flags = flags;
+    previous_reset = (rst_n !== 1'b1);
+  endfunction
+
+  // ==========================================================================
+  // llr_ready
+  // ==========================================================================
+
+  bit next_ready = 0;
+
+  function automatic void drive_ready();
+    next_ready = (ready_mode == READY_HIGH) || ($urandom_range(99) < ready_percent);
+    if (stall_left > 0) begin
+      next_ready = 0;
+      stall_left--;
+    end
+  endfunction
+
+  always @(negedge clk)
+    llr_ready = next_ready;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && previous_reset)
+      outputs_judged = 1;
+    capture_symbol();
+    check_output();
+    drive_ready();
+    cycle <= cycle + 1;
+  end
+
+  // ==========================================================================
+  // AHB-Lite master, second slave and checks
+  // ==========================================================================
+
+  typedef struct {
+    int          id;
+    bit          write;
+    logic [11:0] address;
+    logic [2:0]  size;
+    logic [31:0] data;
+    bit          external;
+  } bus_request_t;
+
+  bus_request_t bus_queue [$];
+  int           bus_posted          = 0;
+  int           bus_completed       = 0;
+  int           bus_idle_percent    = 0;
+  logic [31:0]  bus_read_data [int];
+  bit           bus_error [int];
+  int           bus_waits [int];
+
+  bit           address_busy        = 0;
+  bus_request_t address_phase;
+  bit           data_busy           = 0;
+  bus_request_t data_phase;
+  bit           data_held           = 0;
+  bit           data_in_reset       = 0;
+  bit           data_expect_error   = 0;
+  bit           data_error_seen     = 0;
+  int           data_waits          = 0;
+  logic         owner_external      = '0;
+  logic         external_ready      = 1'b1;
+  logic         next_hsel           = '0;
+  logic [11:0]  next_haddr          = '0;
+  logic [1:0]   next_htrans         = '0;
+  logic         next_hwrite         = '0;
+  logic [2:0]   next_hsize          = 3'd2;
+  logic [31:0]  next_hwdata         = '0;
+  logic         next_owner          = '0;
+  logic         next_external_ready = 1'b1;
+  int           external_left       = 0;
+  int           bus_low_edges       = 0;
+  int           bus_release_edges   = 0;
+  bit           bus_judged          = 0;
+
+  assign hready = (owner_external === 1'b1) ? external_ready : hreadyout;
+
+  function automatic bit listed(logic [11:0] address);
+    case (address)
+      ADDR_ID, ADDR_GAIN, ADDR_CLIP, ADDR_STATUS, ADDR_SNAPSHOT,
+      ADDR_OUT, ADDR_DROPPED, ADDR_TRUNCATED, ADDR_UNSUPPORTED, ADDR_IGNORED:
+        return 1;
+      default:
+        return 0;
+    endcase
+  endfunction
+
+  function automatic void finish_transfer();
+    int id;
+    id                = data_phase.id;
+    bus_error[id]     = (hresp === 1'b1);
+    bus_read_data[id] = hrdata;
+    bus_waits[id]     = data_waits;
+
+    if (!data_phase.external && !data_in_reset && hresp === 1'b0) begin
+      if (data_phase.write) begin
+        case (data_phase.address)
+          ADDR_GAIN: begin
+            gain_register = data_phase.data & GAIN_MASK;
+            config_written();
+          end
+          ADDR_CLIP: begin
+            clip_register = data_phase.data & CLIP_MASK;
+            config_written();
+          end
+          default: ;
+        endcase
+      end else begin
+        case (data_phase.address)
+          ADDR_ID:
+            if (hrdata !== ID_VALUE)
+              fail($sformatf("ID reads %h", hrdata));
+          ADDR_GAIN:
+            if (hrdata !== gain_register)
+              fail($sformatf("TRACK_GAIN reads %h, expected %h", hrdata, gain_register));
+          ADDR_CLIP:
+            if (hrdata !== clip_register)
+              fail($sformatf("CLIP reads %h, expected %h", hrdata, clip_register));
+          ADDR_SNAPSHOT:
+            if (hrdata !== '0)
+              fail($sformatf("SNAPSHOT reads %h", hrdata));
+          ADDR_STATUS:
+            if (hrdata[31:3] !== '0 || $isunknown(hrdata))
+              fail($sformatf("STATUS reads %h", hrdata));
+          default:
+            if ($isunknown(hrdata))
+              fail($sformatf("register %h reads %h", data_phase.address, hrdata));
+        endcase
+      end
+    end
+    bus_completed++;
+  endfunction
+
+  // One edge of a data phase of this slave
+  function automatic void check_response();
+    case ({hreadyout, hresp})
+      2'b00: begin
+        if (data_error_seen)
+          fail("ERROR response of more than two cycles");
+        else if (!data_held)
+          fail($sformatf("wait state on a transfer to %h", data_phase.address));
+        else if (data_waits > 16)
+          fail("transfer after the register reset held too long");
+      end
+      2'b01: begin
+        if (data_error_seen)
+          fail("ERROR response of more than two cycles");
+        if (!data_expect_error)
+          fail($sformatf("ERROR response to a valid transfer to %h", data_phase.address));
+        data_error_seen = 1;
+      end
+      2'b11: begin
+        if (!data_error_seen)
+          fail("ERROR response without its first cycle");
+      end
+      2'b10: begin
+        if (data_error_seen)
+          fail("ERROR response of one cycle");
+        else if (data_expect_error)
+          fail($sformatf("OKAY response to transfer to %h size %0d", data_phase.address, data_phase.size));
+      end
+      default:
+        fail("hreadyout or hresp unknown");
+    endcase
+    if (data_phase.write && hrdata !== '0)
+      fail("hrdata not zero in a write data phase");
+  endfunction
+
+  always @(posedge hclk) begin
+    bit ready_seen;
+    bit in_reset;
+
+    in_reset = (hresetn !== 1'b1);
+    if (in_reset) begin
+      bus_low_edges++;
+      bus_release_edges = 0;
+      if (bus_low_edges >= 3)
+        bus_judged = 1;
+    end else begin
+      bus_low_edges = 0;
+      if (bus_release_edges < 3)
+        bus_release_edges++;
+    end
+    ready_seen = (hready === 1'b1);
+
+    // Outputs outside a data phase of this slave
+    if (bus_judged && !(in_reset && bus_low_edges < 3) && !(data_busy && !data_phase.external)) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("hreadyout %b hresp %b with no transfer", hreadyout, hresp));
+      if (hrdata !== '0)
+        fail($sformatf("hrdata %h outside a read data phase", hrdata));
+    end
+
+    // Data phase
+    if (data_busy) begin
+      if (in_reset)
+        data_in_reset = 1;
+      if (!data_phase.external && !data_in_reset)
+        check_response();
+      if (ready_seen) begin
+        finish_transfer();
+        data_busy = 0;
+      end else begin
+        data_waits++;
+        if (data_phase.external) begin
+          external_left--;
+          next_external_ready = (external_left <= 0);
+        end
+      end
+    end
+
+    // Address phase
+    if (address_busy && ready_seen) begin
+      data_phase        = address_phase;
+      data_busy         = 1;
+      data_waits        = 0;
+      data_error_seen   = 0;
+      data_in_reset     = in_reset;
+      data_held         = !in_reset && bus_release_edges <= 2;
+      data_expect_error = !listed(address_phase.address) || address_phase.size != 3'd2;
+      address_busy      = 0;
+      next_owner        = address_phase.external;
+      next_hwdata       = address_phase.write ? address_phase.data : $urandom;
+      if (address_phase.external) begin
+        external_left   = $urandom_range(3);
+        next_external_ready = (external_left == 0);
+      end else begin
+        next_external_ready = 1'b1;
+      end
+    end else if (!data_busy) begin
+      next_hwdata    = $urandom;
+      next_external_ready = 1'b1;
+    end
+
+    if (!address_busy && bus_queue.size() > 0 && $urandom_range(99) >= bus_idle_percent) begin
+      address_phase = bus_queue.pop_front();
+      address_busy  = 1;
+      next_hsel   = !address_phase.external;
+      next_haddr  = address_phase.address;
+      next_htrans = 2'b10;
+      next_hwrite = address_phase.write;
+      next_hsize  = address_phase.size;
+    end else if (!address_busy) begin
+      next_hsel   = $urandom;
+      next_haddr  = $urandom;
+      next_htrans = {1'b0, 1'($urandom)};
+      next_hwrite = $urandom;
+      next_hsize  = $urandom;
+    end
+  end
+
+  always @(negedge hclk) begin
+    hsel           = next_hsel;
+    haddr          = next_haddr;
+    htrans         = next_htrans;
+    hwrite         = next_hwrite;
+    hsize          = next_hsize;
+    hwdata         = next_hwdata;
+    owner_external = next_owner;
+    external_ready = next_external_ready;
+  end
+
+  function automatic int bus_post(bit write, logic [11:0] address, logic [31:0] data,
+                                  logic [2:0] size = 3'd2, bit external = 0);
+    bus_request_t request;
+    request.id       = bus_posted++;
+    request.write    = write;
+    request.address  = address;
+    request.size     = size;
+    request.data     = data;
+    request.external = external;
+    bus_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  task automatic bus_wait(int id);
+    longint limit;
+    limit = cycle + 4000;
+    while (bus_completed <= id) begin
+      @(posedge hclk);
+      if (cycle > limit) begin
+        fail($sformatf("bus transfer %0d never completed", id));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    bus_wait(bus_post(1, address, data));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    int id;
+    id = bus_post(0, address, 0);
+    bus_wait(id);
+    data = bus_read_data[id];
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [2:0] size);
+    int id;
+    id = bus_post(write, address, $urandom, size);
+    bus_wait(id);
+    if (!bus_error[id])
+      fail($sformatf("no ERROR for %s of %h size %0d", write ? "write" : "read", address, size));
+  endtask
+
+  task automatic wait_status(int position, bit value, int attempts);
+    logic [31:0] status;
+    for (int k = 0; k < attempts; k++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[position] == value)
+        return;
+    end
+    fail($sformatf("STATUS bit %0d never became %0d", position, value));
+  endtask
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  logic [31:0] snapshot [5];
+
+  task automatic read_counters();
+    for (int k = 0; k < 5; k++)
+      reg_read(ADDR_OUT + 12'(4 * k), snapshot[k]);
+  endtask
+
+  // The STATUS read follows the write directly, so SNAPSHOT_BUSY is seen
+  // before the copy can have crossed both ways.
+  task automatic take_snapshot();
+    int request;
+    int status;
+    request = bus_post(1, ADDR_SNAPSHOT, 32'h1);
+    status  = bus_post(0, ADDR_STATUS, 0);
+    bus_wait(status);
+    if (bus_read_data[status][2] !== 1'b1)
+      fail("STATUS.SNAPSHOT_BUSY low just after a SNAPSHOT write");
+    wait_status(2, 0, 100);
+    read_counters();
+  endtask
+
+  function automatic void compare_counters(string label, longint expected [5]);
+    string names [5];
+    names = '{"FRAMES_OUT", "FRAMES_DROPPED", "FRAMES_TRUNCATED", "FRAMES_UNSUPPORTED", "SYMBOLS_IGNORED"};
+    for (int k = 0; k < 5; k++)
+      if (snapshot[k] !== 32'(expected[k]))
+        fail($sformatf("%s: %s reads %0d, expected %0d", label, names[k], snapshot[k], expected[k]));
+  endfunction
+
+  // Wait until every frame whose last symbol was captured has left or is
+  // known to be dropped.
+  task automatic settle_output();
+    longint quiet;
+    repeat (200) @(posedge clk);
+    quiet = cycle;
+    while (current != null || model.completed.size() > 0) begin
+      @(posedge clk);
+      if (last_beat_cycle > quiet)
+        quiet = last_beat_cycle;
+      if (stall_left > 0)
+        quiet = cycle;
+      if (current == null && model.completed.size() > 0 && cycle - quiet > 200) begin
+        if (predict_drop(model.completed[0])) begin
+          void'(model.completed.pop_front());
+          frames_dropped++;
+          quiet = cycle;
+        end
+      end
+      if (cycle - quiet > OUTPUT_TIMEOUT) begin
+        fail($sformatf("frames never left llr_ (%0d waiting)", model.completed.size() + (current != null)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_counters(string label);
+    longint expected [5];
+    settle_output();
+    take_snapshot();
+    expected = '{frames_out, frames_dropped, model.frames_truncated, model.frames_unsupported,
+                 model.symbols_ignored};
+    compare_counters(label, expected);
+  endtask
+
+  // ==========================================================================
+  // Symbol source
+  // ==========================================================================
+
+  real point_spacing [8];
+  real ring_scale [8];
+  real ring_turn [8];
+  real sigma             = 0.0;
+  int  outlier_percent   = 0;
+  int  gap_percent       = 0;
+  int  gap_max           = 1;
+
+  function automatic real gauss();
+    real u1;
+    real u2;
+    u1 = (real'($urandom) + 1.0) / 4294967297.0;
+    u2 = real'($urandom) / 4294967296.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * PI * u2);
+  endfunction
+
+  function automatic int clamp12(real value);
+    if (value > 2047.0)
+      return 2047;
+    if (value < -2048.0)
+      return -2048;
+    return $rtoi(value + ((value < 0.0) ? -0.5 : 0.5));
+  endfunction
+
+  function automatic void point_xy(int constellation, int ring, int index, output real x, output real y);
+    real radius;
+    real angle;
+    radius = real'(radius_init(constellation, ring)) / 64.0 / CORDIC_GAIN;
+    angle  = 2.0 * PI * real'(point_phase(constellation, ring, index)) / 4096.0;
+    x      = radius * $cos(angle);
+    y      = radius * $sin(angle);
+  endfunction
+
+  function automatic void measure_spacing();
+    real x [256];
+    real y [256];
+    real best;
+    real d;
+    int  total;
+    for (int c = 0; c < 8; c++) begin
+      total = 0;
+      for (int r = 0; r < rings_of(c); r++)
+        for (int p = 0; p < points_of(c, r); p++) begin
+          point_xy(c, r, p, x[total], y[total]);
+          total++;
+        end
+      best = 1.0e9;
+      for (int a = 0; a < total; a++)
+        for (int b = a + 1; b < total; b++) begin
+          d = $sqrt((x[a] - x[b]) * (x[a] - x[b]) + (y[a] - y[b]) * (y[a] - y[b]));
+          if (d < best)
+            best = d;
+        end
+      point_spacing[c] = best;
+    end
+  endfunction
+
+  function automatic void reset_shape();
+    for (int r = 0; r < 8; r++) begin
+      ring_scale[r] = 1.0;
+      ring_turn[r]  = 0.0;
+    end
+  endfunction
+
+  // NOISE near which the nearest neighbour gives an LLR of about 8, scaled
+  // by 2^level, and input noise of a fraction of the point spacing
+  function automatic int noise_for(logic [7:0] code, real level);
+    modcod_t entry;
+    real     spacing;
+    real     gap;
+    real     value;
+    entry   = modcod_lookup(code);
+    spacing = point_spacing[entry.constellation];
+    gap     = (spacing * CORDIC_GAIN) * (spacing * CORDIC_GAIN) / 16.0;
+    value   = 16384.0 * 8.0 / gap * $pow(2.0, level);
+    sigma   = spacing * (0.06 + 0.3 * real'($urandom_range(1000)) / 1000.0);
+    if (value < 1.0)
+      return 1;
+    if (value > 4095.0)
+      return 4095;
+    return $rtoi(value);
+  endfunction
+
+  function automatic real random_level();
+    return 3.0 * real'($urandom_range(1000)) / 1000.0 - 1.5;
+  endfunction
+
+  function automatic logic [7:0] unsupported_code();
+    logic [7:0] code;
+    do
+      code = $urandom;
+    while (modcod_lookup(code).supported);
+    return code;
+  endfunction
+
+  function automatic logic [7:0] with_pilots(logic [7:0] code);
+    return {code[7:1], 1'($urandom)};
+  endfunction
+
+  function automatic void random_symbol(int constellation, output int sample_i, output int sample_q);
+    int  total;
+    int  pick;
+    int  ring;
+    real x;
+    real y;
+    real radius;
+    real angle;
+
+    if ($urandom_range(999) < 10 * outlier_percent) begin
+      case ($urandom_range(3))
+        0: begin
+          sample_i = -2048 + 4095 * $urandom_range(1);
+          sample_q = -2048 + 4095 * $urandom_range(1);
+        end
+        default: begin
+          sample_i = $urandom_range(4095) - 2048;
+          sample_q = $urandom_range(4095) - 2048;
+        end
+      endcase
+      return;
+    end
+
+    total = 0;
+    for (int r = 0; r < rings_of(constellation); r++)
+      total += points_of(constellation, r);
+    pick = $urandom_range(total - 1);
+    ring = 0;
+    while (pick >= points_of(constellation, ring)) begin
+      pick -= points_of(constellation, ring);
+      ring++;
+    end
+
+    radius   = real'(radius_init(constellation, ring)) / 64.0 / CORDIC_GAIN * ring_scale[ring];
+    angle    = 2.0 * PI * (real'(point_phase(constellation, ring, pick)) + ring_turn[ring]) / 4096.0;
+    x        = radius * $cos(angle) + sigma * gauss();
+    y        = radius * $sin(angle) + sigma * gauss();
+    sample_i = clamp12(x);
+    sample_q = clamp12(y);
+  endfunction
+
+  // Inputs change on the falling edge, so no rising edge ever races them
+  task automatic drive_idle(int count);
+    repeat (count) begin
+      @(negedge clk);
+      sym_valid  = 1'b0;
+      sym_sof    = 1'($urandom);
+      sym_i      = 12'($urandom);
+      sym_q      = 12'($urandom);
+      sym_modcod = 8'($urandom);
+      sym_noise  = 12'($urandom);
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic drive_symbol(bit sof, int sample_i, int sample_q, logic [7:0] code, int noise);
+    @(negedge clk);
+    sym_valid  = 1'b1;
+    sym_sof    = sof;
+    sym_i      = 12'(sample_i);
+    sym_q      = 12'(sample_q);
+    sym_modcod = sof ? code : 8'($urandom);
+    sym_noise  = sof ? 12'(noise) : 12'($urandom);
+    @(posedge clk);
+    #(period_ns * 0.25 * 1ns);
+    sym_valid  = 1'b0;
+  endtask
+
+  task automatic drive_gap();
+    if (gap_percent > 0 && $urandom_range(99) < gap_percent)
+      drive_idle($urandom_range(1, gap_max));
+  endtask
+
+  // A frame of length symbols, the whole frame when length is negative
+  task automatic send_frame(logic [7:0] code, int noise, int length = -1);
+    modcod_t entry;
+    int      total;
+    int      sample_i;
+    int      sample_q;
+    entry = modcod_lookup(code);
+    total = (length < 0) ? int'(entry.frame_symbols) : length;
+    for (int s = 0; s < total; s++) begin
+      if (s > 0)
+        drive_gap();
+      random_symbol(int'(entry.constellation), sample_i, sample_q);
+      drive_symbol(s == 0, sample_i, sample_q, code, noise);
+    end
+  endtask
+
+  task automatic send_level(logic [7:0] code, real level, int length = -1);
+    send_frame(with_pilots(code), noise_for(code, level), length);
+  endtask
+
+  // Symbols with sym_sof low, random points of no frame
+  task automatic send_loose(int count);
+    int sample_i;
+    int sample_q;
+    repeat (count) begin
+      random_symbol($urandom_range(7), sample_i, sample_q);
+      drive_symbol(0, sample_i, sample_q, 0, 0);
+      drive_gap();
+    end
+  endtask
+
+  // Ignored symbols in a single burst, enough to carry a counter past 16 bits
+  task automatic send_loose_burst(int count);
+    @(negedge clk);
+    sym_valid  = 1'b1;
+    sym_sof    = 1'b0;
+    sym_i      = 12'($urandom);
+    sym_q      = 12'($urandom);
+    sym_modcod = 8'($urandom);
+    sym_noise  = 12'($urandom);
+    repeat (count) @(posedge clk);
+    #(period_ns * 0.25 * 1ns);
+    sym_valid  = 1'b0;
+  endtask
+
+  task automatic send_unsupported();
+    drive_symbol(1, $urandom_range(4095) - 2048, $urandom_range(4095) - 2048, unsupported_code(), $urandom);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // Resets change between clock edges, never on one
+  task automatic reset_both();
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(12);
+    @(posedge hclk);
+    #(1.1ns);
+    hresetn = 1'b1;
+    wait_cycles($urandom_range(3, 20));
+    #(period_ns * 0.35 * 1ns);
+    rst_n = 1'b1;
+    wait_config_settled();
+    wait_cycles(20);
+  endtask
+
+  task automatic pulse_core_reset(int low_cycles);
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b0;
+    wait_cycles(low_cycles);
+    #(period_ns * 0.45 * 1ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_bus_reset(int low_cycles);
+    @(posedge hclk);
+    #(0.7ns);
+    hresetn = 1'b0;
+    wait_hclk(low_cycles);
+    #(1.3ns);
+    hresetn = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic set_clip(int order_class, int level);
+    logic [31:0] word;
+    word = clip_register;
+    word[4 * order_class +: 4] = 4'(level);
+    reg_write(ADDR_CLIP, word);
+  endtask
+
+  // A different clip level for every order class, so that a frame boundary
+  // between constellations also changes the level
+  task automatic spread_clips();
+    logic [31:0] word;
+    int          levels [$];
+    levels = '{3, 5, 6, 7, 9, 10, 11, 13, 14, 15};
+    levels.shuffle();
+    word = '0;
+    for (int order_class = 0; order_class < 7; order_class++)
+      word[4 * order_class +: 4] = 4'(levels[order_class]);
+    reg_write(ADDR_CLIP, word);
+    wait_config_settled();
+  endtask
+
+  task automatic wait_outputs(int count);
+    while (output_first_cycle.size() < count)
+      @(posedge clk);
+  endtask
+
+  // 256APSK back to back with llr_ready high, and the throughput figures
+  task automatic test_workload();
+    real rate;
+    outlier_percent = 1;
+    for (int k = 0; k < 6; k++)
+      send_level(CODE_256APSK, random_level());
+    check_counters("workload");
+
+    if (output_first_cycle.size() < 6) begin
+      fail("workload: fewer than six frames left");
+      return;
+    end
+    rate = 4.0 * 8100.0 / real'(output_first_cycle[5] - output_first_cycle[1]);
+    $display("FIGURE last_symbol_to_first_beat %0d", first_beat_delay);
+    $display("FIGURE symbols_per_cycle %0.3f", rate);
+    $display("FIGURE drain_cycles %0d", output_last_cycle[1] - output_first_cycle[1] + 1);
+  endtask
+
+  // Both 8PSK codes with gaps in sym_valid and random llr_ready
+  task automatic test_psk();
+    ready_mode    = READY_RANDOM;
+    ready_percent = 80;
+    gap_percent   = 10;
+    gap_max       = 3;
+    set_clip(1, 5);
+    wait_config_settled();
+    fork
+      begin
+        send_level(CODE_8PSK_35, random_level());
+        send_level(CODE_8PSK_23, random_level() + 1.0);
+      end
+      begin
+        wait_cycles(5000);
+        set_clip(1, 15);
+        reg_write(ADDR_GAIN, 32'h0000_2A31);
+      end
+    join
+    check_counters("psk");
+  endtask
+
+  // 16APSK, 32APSK and 64APSK with several clip levels and noise scales
+  task automatic test_apsk();
+    outlier_percent = 1;
+    set_clip(2, $urandom_range(4, 15));
+    set_clip(4, $urandom_range(2, 15));
+    reg_write(ADDR_GAIN, 32'h0000_0808);
+    wait_config_settled();
+    fork
+      begin
+        send_level(CODE_16APSK_23, random_level());
+        send_level(CODE_16APSK_34, 1.5);
+        send_level(CODE_32APSK, -1.5);
+        send_level(CODE_64APSK, random_level());
+      end
+      begin
+        wait_cycles(20000);
+        set_clip(3, 1);
+        wait_cycles(16000);
+        set_clip(4, 15);
+        reg_write(ADDR_GAIN, 32'h0000_FF00);
+      end
+    join
+    check_counters("apsk");
+  endtask
+
+  // 128APSK and 256APSK back to back: the straddling words of each frame
+  // are completed while the next frame starts
+  task automatic test_apsk128();
+    spread_clips();
+    outlier_percent = 1;
+    for (int k = 0; k < 2; k++)
+      send_level(CODE_128APSK, random_level());
+    send_level(CODE_256APSK, random_level());
+    send_level(CODE_256APSK, random_level());
+    send_level(CODE_128APSK, random_level());
+    check_counters("apsk128");
+    $display("FIGURE drain_cycles_128apsk %0d", output_last_cycle[1] - output_first_cycle[1] + 1);
+  endtask
+
+  // Back-pressure: the stall limit on two frames in a row loses nothing,
+  // one cycle more on every frame loses exactly one frame, then a stall of
+  // more than two frames with a truncated frame behind it
+  task automatic test_stall();
+    int number;
+    int last;
+
+    for (int k = 0; k < 2; k++) begin
+      stall_plan[k]    = stall_limit;
+      drop_plan[k + 2] = KEEP;
+    end
+    for (number = 0; number < 2; number++)
+      send_level(CODE_256APSK, random_level());
+
+    // A stall at the limit must not hold up the next frame, or the delay
+    // grows by one frame period after another until a frame is lost.
+    fork
+      begin
+        wait_outputs(3);
+        for (int k = 0; k < 2; k++)
+          if (output_first_cycle[k + 1] - output_first_cycle[k] != 8100)
+            fail($sformatf("stall: frame %0d starts %0d cycles after frame %0d, which had a stall of %0d",
+                           k + 1, output_first_cycle[k + 1] - output_first_cycle[k], k, stall_limit));
+      end
+    join_none
+
+    stall_every = stall_limit + 1;
+    stall_from  = number;
+    last        = number + 24;
+    while (may_drops == 0 && number < last) begin
+      if (number >= 2 + stall_from)
+        drop_plan[number] = MAY_DROP;
+      send_level(CODE_256APSK, random_level());
+      number++;
+    end
+    if (may_drops == 0)
+      fail($sformatf("stall: no frame lost with %0d stall cycles on %0d frames", stall_limit + 1, number - stall_from));
+    drop_plan[number]     = MAY_DROP;
+    drop_plan[number + 1] = MAY_DROP;
+    take_snapshot();
+    if (snapshot[1] !== 32'd1 || may_drops != 1)
+      fail($sformatf("stall: FRAMES_DROPPED reads %0d and %0d frames were lost, expected 1",
+                     snapshot[1], may_drops));
+
+    // A stall of more than two frames. The next frame is cut and its buffer
+    // goes to the one after it, the two after that find both buffers full.
+    stall_plan[number] = 18000;
+    send_level(CODE_256APSK, random_level());
+    send_level(CODE_256APSK, random_level(), 1000);
+    for (int k = 0; k < 4; k++)
+      send_level(CODE_256APSK, random_level());
+    number += 6;
+
+    // A stall on the last beat: the buffer is free once the last word is
+    // read, so the next two frames fill both buffers and the third is lost
+    end_stall_plan[number] = 18000;
+    for (int k = 0; k < 4; k++)
+      send_level(CODE_256APSK, random_level());
+    check_counters("stall");
+    if (frames_dropped != 4)
+      fail($sformatf("stall: %0d frames dropped, expected 4", frames_dropped));
+  endtask
+
+  // QPSK after 256APSK and back, and a long QPSK frame cut short
+  task automatic test_qpsk();
+    spread_clips();
+    outlier_percent = 1;
+    send_level(CODE_256APSK, random_level());
+    send_level(CODE_QPSK, random_level());
+    send_level(CODE_256APSK, random_level());
+    send_level(CODE_QPSK, random_level(), 20000);
+    send_level(CODE_256APSK, random_level());
+    check_counters("qpsk");
+  endtask
+
+  // Each reset alone in mid-traffic, after odd and even numbers of writes
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] held [5];
+    int          first_write;
+    int          first_read;
+    longint      expected [5];
+
+    // One write, then the bus reset in mid-frame. A write posted during the
+    // reset is lost, and one whose address phase is at e1 is held and used
+    // by the next frame.
+    set_clip(6, 3);
+    wait_config_settled();
+    fork
+      begin
+        send_level(CODE_256APSK, random_level());
+        send_level(CODE_256APSK, random_level());
+        send_level(CODE_256APSK, random_level());
+        send_level(CODE_128APSK, random_level());
+      end
+      begin
+        wait_cycles(2000);
+        @(posedge hclk);
+        #(0.7ns);
+        hresetn = 1'b0;
+        wait_hclk(6);
+        void'(bus_post(1, ADDR_GAIN, 32'h0000_7777));
+        wait_hclk(6);
+        #(1.0ns);
+        first_write = bus_post(1, ADDR_CLIP, 32'h05CC_CCCC);
+        first_read  = bus_post(0, ADDR_CLIP, 0);
+        @(posedge hclk);
+        #(1.3ns);
+        hresetn = 1'b1;
+        bus_wait(first_read);
+        if (bus_waits[first_write] < 1)
+          fail("resets: transfer at the first edge after the bus reset had no wait state");
+        if (bus_error[first_write] || bus_read_data[first_read] !== 32'h05CC_CCCC)
+          fail("resets: write at the first edge after the bus reset was lost");
+        reg_read(ADDR_GAIN, value);
+
+        // Two writes, then the bus reset held across the next sym_sof: that
+        // frame runs with the values the core kept, and the one after the
+        // release with the reset values. A read has its address phase at e2.
+        wait_cycles(6500);
+        reg_write(ADDR_GAIN, 32'h0000_2F0A);
+        reg_write(ADDR_CLIP, 32'h0A7C_CCCC);
+        wait_cycles(4000);
+        @(posedge hclk);
+        #(0.7ns);
+        hresetn = 1'b0;
+        wait_hclk(1200);
+        @(posedge hclk);
+        #(1.3ns);
+        hresetn = 1'b1;
+        #(0.5ns);
+        first_read = bus_post(0, ADDR_CLIP, 0);
+        bus_wait(first_read);
+        if (bus_error[first_read] || bus_read_data[first_read] !== CLIP_RESET)
+          fail("resets: CLIP read at e2 after the bus reset is wrong");
+      end
+    join
+
+    // Three writes, then the core reset in mid-frame
+    fork
+      send_level(CODE_256APSK, random_level(), 4000);
+      begin
+        wait_cycles(200);
+        reg_write(ADDR_CLIP, 32'h099C_CCCC);
+        reg_write(ADDR_GAIN, 32'h0000_1C33);
+        reg_write(ADDR_CLIP, 32'h0D9C_CCCC);
+        wait_cycles(3000);
+        pulse_core_reset(1200);
+      end
+    join
+    reg_read(ADDR_CLIP, value);
+    reg_read(ADDR_GAIN, value);
+    wait_config_settled();
+
+    // Two writes, then the core reset in mid-frame
+    fork
+      begin
+        send_level(CODE_256APSK, random_level());
+        send_level(CODE_256APSK, random_level(), 3500);
+      end
+      begin
+        wait_cycles(300);
+        reg_write(ADDR_CLIP, 32'h072C_CCCC);
+        reg_write(ADDR_GAIN, 32'h0000_0140);
+        wait_cycles(8100 + 2700);
+        pulse_core_reset(1000);
+      end
+    join
+    reg_read(ADDR_CLIP, value);
+    wait_config_settled();
+    send_level(CODE_256APSK, random_level());
+    check_counters("resets, after the core resets");
+    held = snapshot;
+
+    // The held snapshot survives a core reset, and the bus reset returns
+    // the counter registers to their reset value
+    pulse_core_reset(100);
+    wait_cycles(200);
+    read_counters();
+    expected = '{held[0], held[1], held[2], held[3], held[4]};
+    compare_counters("resets, snapshot after a core reset", expected);
+    pulse_bus_reset(4);
+    wait_hclk(10);
+    read_counters();
+    expected = '{0, 0, 0, 0, 0};
+    compare_counters("resets, snapshot after a bus reset", expected);
+
+    // A snapshot requested in core reset completes after it
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b0;
+    wait_hclk(8);
+    reg_write(ADDR_SNAPSHOT, 32'h1);
+    wait_hclk(30);
+    reg_read(ADDR_STATUS, value);
+    if (value[0] !== 1'b0 || value[2] !== 1'b1)
+      fail($sformatf("resets: STATUS %h in core reset with a snapshot pending", value));
+    reg_read(ADDR_OUT, value);
+    if (value !== '0)
+      fail("resets: FRAMES_OUT not zero in core reset");
+    #(period_ns * 0.45 * 1ns);
+    rst_n = 1'b1;
+    wait_status(2, 0, 100);
+    wait_status(0, 1, 100);
+    read_counters();
+    expected = '{0, 0, 0, 0, 0};
+    compare_counters("resets, snapshot across a core reset", expected);
+
+    // A frame whose sym_sof is at e3 after the core reset, behind two
+    // symbols at e1 and e2 that must not be captured
+    wait_config_settled();
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b0;
+    wait_cycles(40);
+    #(period_ns * 0.45 * 1ns);
+    rst_n = 1'b1;
+    drive_symbol(1, 700, -300, CODE_64APSK, 99);
+    drive_symbol(1, -500, 900, CODE_128APSK, 400);
+    send_level(CODE_256APSK, random_level());
+    check_counters("resets, frame at the third edge");
+  endtask
+
+  // Constellation changes with compressed outer rings and nonzero gains
+  task automatic test_tracker();
+    spread_clips();
+    gap_percent = 10;
+    gap_max     = 3;
+    reg_write(ADDR_GAIN, 32'h0000_2830);
+    wait_config_settled();
+
+    ring_scale[1] = 0.93;
+    ring_turn[1]  = 28.0;
+    send_level(CODE_16APSK_23, random_level());
+    reset_shape();
+    ring_scale[1] = 0.96;
+    ring_turn[1]  = 14.0;
+    ring_scale[2] = 0.90;
+    ring_turn[2]  = 40.0;
+    send_level(CODE_32APSK, random_level());
+    ring_turn[0]  = -24.0;
+    send_level(CODE_32APSK, random_level());
+    check_counters("tracker");
+  endtask
+
+  // Frame rules: truncation of every kind, unsupported codes, ignored symbols
+  task automatic test_frames();
+    ready_mode    = READY_RANDOM;
+    ready_percent = 75;
+    gap_percent   = 5;
+    gap_max       = 2;
+    spread_clips();
+
+    send_loose(37);
+    send_unsupported();
+    send_loose(10);
+    send_level(CODE_128APSK, random_level());
+    send_loose(25);
+
+    // Cut by a supported sym_sof
+    send_level(CODE_256APSK, random_level(), 3001);
+    send_level(CODE_256APSK, random_level());
+
+    // Cut by an unsupported sym_sof
+    send_level(CODE_64APSK, random_level(), 2000);
+    send_unsupported();
+    send_loose(15);
+    send_level(CODE_256APSK, random_level());
+
+    // Cut in the first few symbols
+    send_level(CODE_128APSK, random_level(), 1);
+    send_level(CODE_QPSK, random_level(), 2);
+    send_level(CODE_256APSK, random_level(), 3);
+    send_unsupported();
+    send_unsupported();
+    send_level(CODE_8PSK_23, random_level(), 5);
+    send_level(CODE_256APSK, random_level());
+    send_level(CODE_32APSK, random_level(), 24);
+    drive_idle(3);
+    send_level(CODE_128APSK, random_level());
+    send_loose(9);
+    check_counters("frames");
+  endtask
+
+  // Register file
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [11:0] address;
+    longint      expected [5];
+    int          ids [$];
+    logic [11:0] unlisted [12];
+
+    // Every register after reset
+    reg_read(ADDR_ID, value);
+    reg_read(ADDR_GAIN, value);
+    reg_read(ADDR_CLIP, value);
+    reg_read(ADDR_STATUS, value);
+    if (value !== 32'h1)
+      fail($sformatf("regs: STATUS reads %h after reset", value));
+    reg_read(ADDR_SNAPSHOT, value);
+    read_counters();
+    expected = '{0, 0, 0, 0, 0};
+    compare_counters("regs, after reset", expected);
+    take_snapshot();
+    compare_counters("regs, first snapshot", expected);
+
+    // Writes and read-back, pipelined with a second slave's wait states
+    bus_idle_percent = 30;
+    for (int k = 0; k < 32; k++) begin
+      data = $urandom;
+      case ($urandom_range(5))
+        0: ids.push_back(bus_post(1, ADDR_GAIN, data));
+        1: ids.push_back(bus_post(1, ADDR_CLIP, data));
+        2: ids.push_back(bus_post(0, ADDR_GAIN, 0));
+        3: ids.push_back(bus_post(0, ADDR_CLIP, 0));
+        4: ids.push_back(bus_post(0, 12'(4 * $urandom_range(3)), 0));
+        default: ids.push_back(bus_post($urandom_range(1), 12'h800 | 12'($urandom), data, 3'($urandom), 1));
+      endcase
+    end
+    bus_wait(ids[$]);
+    bus_idle_percent = 0;
+
+    // CONFIG_BUSY from a write until the core holds the values
+    ids.delete();
+    ids.push_back(bus_post(1, ADDR_GAIN, 32'h0000_1234));
+    ids.push_back(bus_post(0, ADDR_STATUS, 0));
+    bus_wait(ids[1]);
+    if (bus_read_data[ids[1]][1] !== 1'b1)
+      fail("regs: STATUS.CONFIG_BUSY low just after a write");
+    wait_hclk(CONFIG_SETTLE + 10);
+    reg_read(ADDR_STATUS, value);
+    if (value !== 32'h1)
+      fail($sformatf("regs: STATUS reads %h after the configuration transfer", value));
+
+    // ERROR responses, with no effect
+    unlisted = '{12'h014, 12'h018, 12'h01C, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h100,
+                 12'hFFC, 12'h002, 12'h005, 12'h7F0};
+    foreach (unlisted[k])
+      expect_error($urandom_range(1), unlisted[k], 3'd2);
+    for (int k = 0; k < 10; k++) begin
+      address = 12'(4 * ((k < 5) ? k : k + 3));
+      expect_error(1, address, 3'((k % 2 == 0) ? 0 : 1));
+      expect_error(0, address, 3'($urandom_range(3, 7)));
+    end
+    ids.delete();
+    ids.push_back(bus_post(1, ADDR_CLIP, 32'h0123_4567, 3'd1));
+    ids.push_back(bus_post(0, ADDR_GAIN, 0));
+    ids.push_back(bus_post(1, ADDR_GAIN, 32'h0000_5A5A, 3'd0));
+    ids.push_back(bus_post(1, 12'h00A, 32'h0000_1111));
+    ids.push_back(bus_post(0, ADDR_CLIP, 0));
+    bus_wait(ids[$]);
+    if (!bus_error[ids[0]] || bus_error[ids[1]] || !bus_error[ids[2]] || !bus_error[ids[3]] || bus_error[ids[4]])
+      fail("regs: wrong responses in a pipelined sequence with errors");
+    wait_config_settled();
+
+    // Writes to read-only registers
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    for (int k = 0; k < 5; k++)
+      reg_write(ADDR_OUT + 12'(4 * k), 32'hFFFF_FFFF);
+    reg_read(ADDR_ID, value);
+    reg_read(ADDR_STATUS, value);
+    if (value !== 32'h1)
+      fail($sformatf("regs: STATUS reads %h after a write to it", value));
+    read_counters();
+    compare_counters("regs, after writes to counters", expected);
+
+    // Counter events without frames
+    send_loose_burst(65536);
+    send_loose(11);
+    send_unsupported();
+    send_level(CODE_256APSK, random_level(), 2);
+    send_level(CODE_QPSK, random_level(), 7);
+    send_unsupported();
+    send_loose(4);
+
+    // SNAPSHOT with bit 0 low does nothing
+    wait_cycles(200);
+    ids.delete();
+    ids.push_back(bus_post(1, ADDR_SNAPSHOT, 32'hFFFF_FFFE));
+    ids.push_back(bus_post(0, ADDR_STATUS, 0));
+    bus_wait(ids[1]);
+    if (bus_read_data[ids[1]][2] !== 1'b0)
+      fail("regs: SNAPSHOT write with bit 0 low started a snapshot");
+    read_counters();
+    compare_counters("regs, before the snapshot", expected);
+
+    // A read during a snapshot returns the previous one; a second SNAPSHOT
+    // write while busy is accepted and changes nothing
+    ids.delete();
+    ids.push_back(bus_post(1, ADDR_SNAPSHOT, 32'h1));
+    ids.push_back(bus_post(1, ADDR_SNAPSHOT, 32'h1));
+    ids.push_back(bus_post(0, ADDR_IGNORED, 0));
+    bus_wait(ids[2]);
+    if (bus_read_data[ids[2]] !== 32'd0)
+      fail("regs: a read during a snapshot did not return the previous snapshot");
+    wait_status(2, 0, 100);
+    read_counters();
+    expected = '{0, 0, 2, 2, 65553};
+    compare_counters("regs, snapshot", expected);
+
+    send_loose(60);
+    check_counters("regs, final");
+
+    // STATUS and counters in core reset, and the held snapshot after it
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b0;
+    wait_hclk(20);
+    reg_read(ADDR_STATUS, value);
+    if (value[0] !== 1'b0 || value[2] !== 1'b0)
+      fail($sformatf("regs: STATUS reads %h in core reset", value));
+    for (int k = 0; k < 5; k++) begin
+      reg_read(ADDR_OUT + 12'(4 * k), value);
+      if (value !== 32'h0)
+        fail("regs: a counter register is not zero in core reset");
+    end
+    #(period_ns * 0.45 * 1ns);
+    rst_n = 1'b1;
+    wait_status(0, 1, 50);
+    reg_read(ADDR_IGNORED, value);
+    if (value !== 32'd65613)
+      fail("regs: the held snapshot changed with a core reset");
+    wait_config_settled();
+  endtask
+
+  // NOISE of zero, clip levels from 1 to 15, gains at both ends, and
+  // saturated inputs
+  task automatic test_noise();
+    ready_mode      = READY_RANDOM;
+    ready_percent   = 85;
+    gap_percent     = 10;
+    gap_max         = 2;
+    outlier_percent = 4;
+    void'(noise_for(CODE_256APSK, 0.0));
+    fork
+      send_frame(CODE_256APSK, 0);
+      begin
+        wait_cycles(1000);
+        set_clip(6, 15);
+        reg_write(ADDR_GAIN, 32'h0000_FFFF);
+      end
+    join
+    fork
+      send_level(CODE_256APSK, random_level());
+      begin
+        wait_cycles(1000);
+        set_clip(6, 1);
+        set_clip(5, 2);
+        reg_write(ADDR_GAIN, 32'h0000_0000);
+      end
+    join
+    send_frame(with_pilots(CODE_256APSK), 4095);
+    send_frame(CODE_128APSK, 1);
+    check_counters("noise");
+  endtask
+
+  // Random mixture of frames, cuts, gaps and configuration
+  task automatic test_mix();
+    logic [7:0] codes [4];
+    logic [7:0] code;
+    modcod_t    entry;
+    int         length;
+    codes           = '{CODE_32APSK, CODE_64APSK, CODE_128APSK, CODE_256APSK};
+    ready_mode      = READY_RANDOM;
+    ready_percent   = 70;
+    gap_percent     = 8;
+    gap_max         = 5;
+    outlier_percent = 2;
+    for (int k = 0; k < 5; k++) begin
+      code   = codes[$urandom_range(3)];
+      entry  = modcod_lookup(code);
+      length = -1;
+      if ($urandom_range(99) < 30)
+        length = $urandom_range(1, int'(entry.frame_symbols) - 1);
+      if (length < 0 || length > 2000)
+        fork
+          send_level(code, random_level(), length);
+          begin
+            wait_cycles(100);
+            if ($urandom_range(1))
+              reg_write(ADDR_CLIP, $urandom);
+            if ($urandom_range(1))
+              reg_write(ADDR_GAIN, $urandom);
+          end
+        join
+      else
+        send_level(code, random_level(), length);
+      case ($urandom_range(3))
+        0: send_loose($urandom_range(1, 20));
+        1: send_unsupported();
+        default: ;
+      endcase
+    end
+    check_counters("mix");
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 1;
+    if (!$value$plusargs("stall_limit=%d", stall_limit))
+      stall_limit = STALL_LIMIT;
+    void'($urandom(seed));
+    model = new();
+    measure_spacing();
+    reset_shape();
+
+    // Inputs at rest
+    rst_n      = 1'b0;
+    hresetn    = 1'b0;
+    scan_en    = 1'b0;
+    scan_mode  = 1'b0;
+    scan_in    = '0;
+    llr_ready  = 1'b0;
+    hsel       = 1'b0;
+    haddr      = '0;
+    htrans     = 2'b00;
+    hwrite     = 1'b0;
+    hsize      = 3'd2;
+    hwdata     = '0;
+    sym_valid  = 1'b0;
+    sym_sof    = 1'b0;
+    sym_i      = '0;
+    sym_q      = '0;
+    sym_modcod = '0;
+    sym_noise  = '0;
+
+    reset_both();
+    case (test_name)
+      "workload": test_workload();
+      "psk":      test_psk();
+      "apsk":     test_apsk();
+      "apsk128":  test_apsk128();
+      "stall":    test_stall();
+      "qpsk":     test_qpsk();
+      "resets":   test_resets();
+      "tracker":  test_tracker();
+      "frames":   test_frames();
+      "regs":     test_regs();
+      "noise":    test_noise();
+      "mix":      test_mix();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    fail("watchdog: the run did not end");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
