@@ -32,6 +32,14 @@ pdn:       $(FLOW_DIR)/3_pdn.odb
 scan:      $(FLOW_DIR)/4_scan.odb
 place:     $(FLOW_DIR)/6_placed.odb $(REPORTS)/6_placed.png
 
+.PHONY: cts groute route final gds layout
+cts:       $(FLOW_DIR)/7_cts.odb
+groute:    $(FLOW_DIR)/8_grt.odb
+route:     $(FLOW_DIR)/9_route.odb
+final:     $(FLOW_DIR)/10_final.odb
+gds:       $(FLOW_DIR)/final.gds
+layout:    gds
+
 # ============================================================================
 # Stamps
 # ============================================================================
@@ -67,6 +75,21 @@ $(STAMPS)/placed.sha: $(FLOW_DIR)/5_global.odb FORCE
 $(STAMPS)/image.sha: $(FLOW_DIR)/6_placed.def FORCE
 	$(call stamp,$(FLOW_DIR)/6_placed.def flow/image.tcl flow/config.tcl,$(THREADS))
 
+$(STAMPS)/cts.sha: $(FLOW_DIR)/6_placed.odb FORCE
+	$(call stamp,$(FLOW_DIR)/6_placed.odb flow/cts.tcl flow/corners.tcl flow/scan.tcl $(FLOW_COMMON),$(THREADS))
+
+$(STAMPS)/grt.sha: $(FLOW_DIR)/7_cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/7_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON),$(THREADS))
+
+$(STAMPS)/route.sha: $(FLOW_DIR)/8_grt.odb FORCE
+	$(call stamp,$(FLOW_DIR)/8_grt.odb flow/detail_route.tcl flow/corners.tcl $(FLOW_COMMON),$(THREADS))
+
+$(STAMPS)/final.sha: $(FLOW_DIR)/9_route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/9_route.odb flow/finish.tcl flow/corners.tcl $(FLOW_COMMON),$(THREADS))
+
+$(STAMPS)/gds.sha: $(FLOW_DIR)/final.def FORCE
+	$(call stamp,$(FLOW_DIR)/final.def scripts/gds_merge.py tools/tools.mk,$(THREADS))
+
 # ============================================================================
 # Stages
 # ============================================================================
@@ -98,6 +121,25 @@ $(REPORTS)/6_placed.png: $(STAMPS)/image.sha
 	@mkdir -p $(REPORTS)
 	$(VIEW_RUN) flow/image.tcl > $(LOGS)/6_image.log 2>&1 || { tail -20 $(LOGS)/6_image.log; exit 1; }
 
+$(FLOW_DIR)/7_cts.odb: $(STAMPS)/cts.sha
+	$(call layout,cts,7_cts)
+
+$(FLOW_DIR)/8_grt.odb: $(STAMPS)/grt.sha
+	$(call layout,global_route,8_grt)
+
+$(FLOW_DIR)/9_route.odb: $(STAMPS)/route.sha
+	$(call layout,detail_route,9_route)
+
+$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(STAMPS)/final.sha
+	$(call layout,finish,10_final)
+
+$(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
+	@mkdir -p $(LOGS)
+	@echo "gds_merge -> $@"
+	@start=$$(date +%s); \
+	$(GDS_RUN) $(FLOW_DIR)/final.def $@ > $(LOGS)/11_gds.log 2>&1 || { tail -20 $(LOGS)/11_gds.log; exit 1; }; \
+	echo "11_gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtime.txt
+
 # layout(script, log): one stage in a fresh session, timed into its log
 define layout
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -111,3 +153,97 @@ FORCE:
 
 clean:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
+
+# ============================================================================
+# Global placement checks
+# ============================================================================
+
+# Guards on the stitched placement. They also write the DEF and netlist that
+# the early sign-off and the equivalence proof read, and detailed placement
+# waits for them.
+$(FLOW_DIR)/5_global.def $(FLOW_DIR)/5_global.v &: $(FLOW_DIR)/5_global.odb flow/check_global.tcl
+	$(call layout,check_global,5_global_check)
+
+$(STAMPS)/placed.sha: $(FLOW_DIR)/5_global.def
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# make ci starts from an empty CI_DIR, runs every step even after a failure
+# and ends with a summary. A step whose check could not run fails.
+CI_DIR             ?= build/ci
+CI_THREADS         ?= 6
+CI_CONFIG          ?= signoff/lipari_demap.toml
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_STEPS           := function flow equiv early floorplan
+CI_FLOW_DIR         = $(CI_DIR)/flow
+CI_SYNTH_DIR        = $(CI_DIR)/synth
+CI_NETLIST         ?= $(CI_FLOW_DIR)/5_global.v
+CI_EQUIV_DIR       ?= $(CI_DIR)/equiv
+
+# The flow in CI's own folders, with the synthesis stages for the proof
+CI_FLOW = SYNTH_STAGES=$(CI_SYNTH_DIR)/stages $(MAKE) --no-print-directory \
+          FLOW_DIR=$(CI_FLOW_DIR) SYNTH_DIR=$(CI_SYNTH_DIR) THREADS=$(CI_THREADS) SYNTH_RUN='$(SYNTH_STAGES_RUN)'
+
+.PHONY: ci $(CI_STEPS:%=ci-%)
+$(CI_STEPS:%=ci-%): THREADS := $(CI_THREADS)
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step; then result=PASS; else result=FAIL; fi; \
+	    echo "$$step $$result $$(( $$(date +%s) - start ))" >> $(CI_DIR)/summary.txt; \
+	done
+	@echo
+	@awk '{ printf "%-10s %s %6d s\n", $$1, $$2, $$3; total += $$3; count[$$2]++ } \
+	    END { printf "%-15s %6d s\n", "total", total; \
+	          printf "%d passed, %d failed\n", count["PASS"], count["FAIL"]; exit count["FAIL"] > 0 }' \
+	    $(CI_DIR)/summary.txt
+
+ci-function:
+	$(call signoff_run,$(CI_DIR)/function,--only $(CI_FUNCTION_CHECKS))
+
+ci-flow:
+	@$(CI_FLOW) $(CI_FLOW_DIR)/5_global.def $(CI_FLOW_DIR)/5_global.v
+	@cat $(CI_FLOW_DIR)/reports/5_global_checks.rpt
+
+ci-equiv:
+	@$(CI_FLOW) $(CI_FLOW_DIR)/5_global.v
+	$(call equiv,$(CI_NETLIST),$(CI_SYNTH_DIR)/stages,$(CI_EQUIV_DIR))
+
+ci-early:
+	@$(CI_FLOW) $(CI_FLOW_DIR)/5_global.def
+	$(call signoff_run,$(CI_DIR)/early,--early $(CI_FLOW_DIR)/5_global.def)
+
+ci-floorplan:
+	@$(CI_FLOW) $(CI_FLOW_DIR)/6_placed.def
+	python3 scripts/check_floorplan.py $(CI_FLOW_DIR)/6_placed.def --config flow/config.tcl
+
+# signoff_run(folder, options): passes on exit 0 with a last verdict of PASS,
+# OPEN or PARTIAL. FAIL, ERROR, a crash or a missing verdict fail the step.
+define signoff_run
+	@mkdir -p $(dir $(1))
+	@signoff run $(CI_CONFIG) $(2) --out $(1) -j $(CI_THREADS) > $(1).log 2>&1; status=$$?; \
+	cat $(1).log; \
+	grep -E '^SIGNOFF ' $(1).log | tail -1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' && [ $$status -eq 0 ]
+endef
+
+# ============================================================================
+# Four-state check after reset
+# ============================================================================
+
+# The bench ends with BENCH PASS only when no output is unknown after reset.
+# The simulator's exit code alone does not say so, so the last line is read.
+XCHECK_DIR ?= build/xcheck
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"] + ["sim/fakeram_256x128.sv", "sim/asap7_cells.sv", "tb/lipari_demap_xcheck_tb.sv"]))' $(DESIGN_JSON) > $(XCHECK_DIR)/files.f
+	@$(FOUR_STATE_RUN) $(XCHECK_DIR)/files.f --top lipari_demap_xcheck_tb > $(XCHECK_DIR)/run.log 2>&1; status=$$?; \
+	tail -5 $(XCHECK_DIR)/run.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -1 $(XCHECK_DIR)/run.log)" = "BENCH PASS" ]

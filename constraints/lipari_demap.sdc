@@ -108,17 +108,21 @@ set_input_delay {*}$clk_reference -min 0   [get_ports rst_n]
 set_input_delay {*}$hclk_reference -max 1800 [get_ports hresetn]
 set_input_delay {*}$hclk_reference -min 0    [get_ports hresetn]
 
-# rst_n is asynchronous and feeds only the core's reset synchronizer. One clk
-# period bounds its wire, and hold has no meaning before the first stage.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n: no hold check into the synchronizer's first stage (see above)
-set_false_path -hold -from [get_ports rst_n]
-
-# hresetn is asynchronous and feeds only the bus reset synchronizer. One hclk
-# period bounds its wire, and hold has no meaning before the first stage.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports hresetn]
-# hresetn: no hold check into the synchronizer's first stage (see above)
-set_false_path -hold -from [get_ports hresetn]
+# In func the resets are asynchronous and feed only their synchronizers. One
+# period of the reset's own clock bounds the wire, and hold has no meaning
+# before the first stage. In shift, scan_mode makes the synchronizers
+# transparent, so each reset is an ordinary input of its clock and is timed
+# by the input delay above.
+if {$sdc_mode eq "func"} {
+    # rst_n: bound on the wire into the core reset synchronizer
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+    # rst_n: no hold check into the synchronizer's first stage
+    set_false_path -hold -from [get_ports rst_n]
+    # hresetn: bound on the wire into the bus reset synchronizer
+    set_max_delay 4000 -ignore_clock_latency -from [get_ports hresetn]
+    # hresetn: no hold check into the synchronizer's first stage
+    set_false_path -hold -from [get_ports hresetn]
+}
 
 # ============================================================================
 # Scan (clk chains 0 to 14, hclk chain 15)

@@ -9,6 +9,7 @@ set flow_dir      [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "bui
 set netlist       [expr {[info exists ::env(NETLIST)]  ? $::env(NETLIST)  : "build/synth/lipari_demap.v"}]
 set report_dir    $flow_dir/reports
 set sdc_file      constraints/func.sdc
+set shift_sdc     constraints/shift.sdc
 
 # ============================================================================
 # Kit
@@ -33,6 +34,8 @@ foreach vt {LVT RVT SLVT} {
         lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
     }
 }
+set fast_libs [lmap library $slow_libs { string map {_SS_ _FF_} $library }]
+set extraction_rules $platform/rcx_patterns.rules
 
 # Repair may use neither the crowding xp and x1p cells nor latches, clock
 # gates and flops without a scan twin.
@@ -44,7 +47,7 @@ set dont_use_cells {
 
 # M1 to M7 carry signals; M8 and M9 hold only the supply mesh.
 set signal_layers M2-M7
-set clock_layers  M4-M7
+set clock_layers  M5-M7
 set top_layer     M7
 
 # ============================================================================
@@ -57,14 +60,14 @@ set top_layer     M7
 # rest is kept for the clock tree and timing repair. With 24 macros of
 # 16.72 x 84.0 um (33,707 um2):
 #   core area   = (macros + cells x growth) / utilization
-#               = (33,707 + 8,031 x 1.25) / 0.54   = 81,000 um2
-#   core width  = sqrt(1.6 x area)                 = 360.0 um (whole sites)
-#   core height = area / width                     = 223.6 um (828 rows)
+#               = (33,707 + 7,111 x 1.25) / 0.54   = 78,880 um2
+#   core width  = sqrt(1.6 x area)                 = 355.3 um (whole sites)
+#   core height = area / width                     = 221.4 um (820 rows)
 # Rows count 4 modulo 8, which puts the pins of the flipped north band on
 # M4 tracks. synth_cell_area is the standard-cell area of the synthesized RTL
 # (build/synth/synth_summary.txt), fixed here so that the die does not follow
 # every change of the RTL.
-set synth_cell_area    8031.0
+set synth_cell_area    7111.3
 set cell_growth        1.25
 set utilization        0.54
 set aspect             1.6
@@ -159,3 +162,48 @@ set scan_in_port       scan_in
 set scan_out_port      scan_out
 # Height of the strips that the chains follow, in um
 set scan_strip         10.0
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Times in ps. The skew bound holds a reserve for routing, and sign-off's
+# slew limit at the clock pins (60 ps) is taken at typical, where edges are
+# about a quarter faster than at the slow corner.
+set cts_max_skew          40
+set cts_max_sink_slew     70
+set cts_ndr               half
+set cts_leaf_buffer       BUFx4_ASAP7_75t_L
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+set setup_margin          0
+set hold_margin           15
+set hold_buffer_percent   20
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# Share of each signal layer's tracks held back from the global router
+set routing_adjustment    0.0
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+# Extraction can still move hold by a few ps after the last repair.
+set routed_hold_margin    5
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+# Plain fillers only, since decaps placed after routing can break wire
+# spacing. Each threshold flavor fills beside its own cells.
+set fill_cells            {}
+foreach flavor {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}

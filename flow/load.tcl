@@ -19,9 +19,34 @@ proc read_physical {} {
     read_lef $::macro_lef
 }
 
+# STA only warns where a pattern finds nothing, and the constraint then
+# drops out unseen, wholly or for that pattern. While the SDC is read, any
+# warning of a query, or an empty answer, is an error.
+proc read_constraints {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::plain_$query
+        proc ::$query {args} [format {
+            with_output_to_variable warning {
+                set found [::plain_%1$s {*}$args]
+            }
+            if {"-quiet" ni $args && ($warning ne "" || ![llength $found])} {
+                error "%1$s $args: [expr {$warning eq "" ? "no match" : [string trim $warning]}]"
+            }
+            return $found
+        } $query]
+    }
+    catch {read_sdc $file} message options
+    foreach query $queries {
+        rename ::$query {}
+        rename ::plain_$query ::$query
+    }
+    return -options $options $message
+}
+
 # Constraints, wire values and cell choice, once the design is linked
 proc set_up_timing {} {
-    read_sdc $::sdc_file
+    read_constraints $::sdc_file
     source $::platform/setRC.tcl
     # The platform's clock wire is M2-like (51 ohm/um); the tree runs on M5.
     set_wire_rc -clock -layer M5

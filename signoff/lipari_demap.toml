@@ -42,9 +42,10 @@ input_ns  = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
 # In shift every port keeps its functional budget, and scan ports take 40%
-# of the 10 ns shift period.
+# of the 10 ns shift period. The resets are timed as ordinary inputs there,
+# because scan_mode makes their synchronizers transparent.
 [[timing.port]]
-name      = ["sym_*", "llr_*"]
+name      = ["sym_*", "llr_*", "rst_n"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.4]
 output_ns = [0.0, 0.4]
