@@ -85,3 +85,6 @@ endef
 
 # Four-state simulation: files list, then the bench's top
 FOUR_STATE_RUN = poppy sim --seed 1 -f
+
+# Own check in the layout tool: script, run from the project's root
+LAYOUT_CHECK_RUN = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
