@@ -2,6 +2,7 @@
 # Makefile  Synthesis and layout of lipari_demap
 # ============================================================================
 
+SHELL       := /bin/bash
 DESIGN_JSON ?= design.json
 SYNTH_DIR   ?= build/synth
 FLOW_DIR    ?= build/flow
@@ -247,3 +248,50 @@ xcheck:
 	@$(FOUR_STATE_RUN) $(XCHECK_DIR)/files.f --top lipari_demap_xcheck_tb > $(XCHECK_DIR)/run.log 2>&1; status=$$?; \
 	tail -5 $(XCHECK_DIR)/run.log; \
 	[ $$status -eq 0 ] && [ "$$(tail -1 $(XCHECK_DIR)/run.log)" = "BENCH PASS" ]
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# make signoff builds every result from the sources, runs the sign-off
+# command over all its checks, then the project's own checks, each with its
+# log in SIGNOFF_DIR. Every step runs even after a failure, and the summary
+# counts them. SIGNOFF FAIL and SIGNOFF OPEN both fail the first step, since
+# only SIGNOFF PASS is signed off.
+SIGNOFF_DIR    ?= build/signoff_run
+SIGNOFF_CONFIG ?= signoff/lipari_demap.toml
+SIGNOFF_STEPS  := signoff clock cells floorplan xcheck
+
+.PHONY: signoff $(SIGNOFF_STEPS:%=signoff-%)
+
+signoff: layout
+	@rm -rf $(SIGNOFF_DIR)
+	@mkdir -p $(SIGNOFF_DIR)
+	@for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory signoff-$$step; then result=PASS; else result=FAIL; fi; \
+	    echo "$$step $$result $$(( $$(date +%s) - start ))" >> $(SIGNOFF_DIR)/summary.txt; \
+	done
+	@echo
+	@awk '{ printf "%-10s %s %6d s\n", $$1, $$2, $$3; count[$$2]++ } \
+	    END { printf "%d passed, %d failed\n", count["PASS"], count["FAIL"]; exit count["FAIL"] > 0 }' \
+	    $(SIGNOFF_DIR)/summary.txt
+
+signoff-signoff:
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/lipari_demap -j $(THREADS) > $(SIGNOFF_DIR)/lipari_demap.log 2>&1; \
+	tail -40 $(SIGNOFF_DIR)/lipari_demap.log; \
+	grep -Eq '^SIGNOFF PASS ' $(SIGNOFF_DIR)/lipari_demap.log
+
+signoff-clock:
+	@FLOW_DIR=$(FLOW_DIR) $(LAYOUT_CHECK_RUN) scripts/check_clock.tcl > $(SIGNOFF_DIR)/clock.log 2>&1; status=$$?; \
+	cat $(SIGNOFF_DIR)/clock.log; [ $$status -eq 0 ]
+
+signoff-cells:
+	@python3 scripts/check_cells.py $(FLOW_DIR)/final.v | tee $(SIGNOFF_DIR)/cells.log; exit $${PIPESTATUS[0]}
+
+signoff-floorplan:
+	@python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --config flow/config.tcl | tee $(SIGNOFF_DIR)/floorplan.log; exit $${PIPESTATUS[0]}
+
+signoff-xcheck:
+	@$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(SIGNOFF_DIR)/xcheck
