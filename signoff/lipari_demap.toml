@@ -81,6 +81,30 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["llr_modcod[0]"]
+reason = "llr_modcod carries the PLS code with its pilot bit cleared, as the interface specification defines"
+
+[[allow]]
+what   = "unread_input"
+names  = ["sym_modcod[0]"]
+reason = "the pilot bit of the PLS code, which the interface specification ignores"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "only htrans[1] tells a transfer from IDLE, since BUSY is treated as IDLE"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has a writable bit above bit 27"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 

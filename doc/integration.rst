@@ -1,0 +1,72 @@
+.. ============================================================================
+.. integration.rst  Notes for chip integration
+.. ============================================================================
+
+==========================================
+Lipari-DEMAP integration notes
+==========================================
+
+1. Views
+========
+
+``lipari_demap`` is delivered as a hard block in ASAP7. The Makefile builds
+the views below from the committed sources.
+
+================  =====================================  =====================
+View              File                                   Target
+================  =====================================  =====================
+Netlist           build/flow/final.v                     ``make layout``
+Layout            build/flow/final.def, final.gds        ``make layout``
+Parasitics        build/flow/final.spef                  ``make layout``
+Constraints       constraints/func.sdc, shift.sdc        (committed)
+================  =====================================  =====================
+
+The abstract (LEF) and the timing models (Liberty at SS and FF) are not
+built yet. They are to be written from an SDC without ``set_driving_cell``,
+in a session with one corner loaded each, so that the fast view keeps its
+own clock-to-output.
+
+2. Clocks and resets
+====================
+
+Both clocks enter on the north edge. ``clk`` is balanced to the registers and
+the SRAM clock pins, with at most 350 ps of insertion delay and 80 ps of
+skew, so that the block can be balanced with carrier recovery and the LDPC
+decoder. Port budgets are counted from the mean clock arrival at the
+registers, which the SDC sets with a reference pin once the tree is built.
+``hclk`` is asynchronous to ``clk``. Each reset may be asserted at any time
+and is released inside the block, so the chip must not synchronize them.
+
+3. Supply
+=========
+
+The supply pins are the M9 straps of the block's mesh. The chip's grid must
+connect to them on M9 over the full width of the block. The static IR drop
+inside the block stays within its share of the 3% limit with every SRAM
+macro charged 4 mW. The chip's own drop adds to it.
+
+4. Routing over the block
+=========================
+
+Signals inside the block use M1 to M7. M8 and M9 carry only the supply mesh,
+so the chip may not route signals over the block below M10.
+
+5. Test
+=======
+
+Sixteen scan chains are stitched in the layout, chains 0 to 14 on ``clk`` and
+chain 15 on ``hclk``, each chain holding one clock only. ``scan_en`` and
+``scan_mode`` must be held at 0 in functional operation. During shift both
+are 1 and both clocks run at 100 MHz. The scan flops are ASAP7's SDFH, whose
+only output is inverted, so the chains invert from flop to flop.
+
+6. Late change
+==============
+
+The chip's final floorplan moves the LDPC decoder below the block. The
+routed base revision keeps the ``llr_`` pins on the east edge with the
+budgets of the interface specification. The ECO revision
+``lipari_demap_eco`` moves the ``llr_`` pins to the east half of the south
+edge, tightens their output delay to 550 ps and the symbol input delay to
+500 ps, and leaves the clock tree, SRAM placement, flop count and power grid
+as they are.
