@@ -260,7 +260,7 @@ xcheck:
 # only SIGNOFF PASS is signed off.
 SIGNOFF_DIR    ?= build/signoff_run
 SIGNOFF_CONFIG ?= signoff/lipari_demap.toml
-SIGNOFF_STEPS  := signoff clock cells floorplan xcheck
+SIGNOFF_STEPS  := signoff clock cells floorplan xcheck scan
 
 .PHONY: signoff $(SIGNOFF_STEPS:%=signoff-%)
 
@@ -295,6 +295,10 @@ signoff-floorplan:
 
 signoff-xcheck:
 	@$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(SIGNOFF_DIR)/xcheck
+
+signoff-scan:
+	@bash scripts/scan_shift.sh $(FLOW_DIR)/final.v $(SIGNOFF_DIR)/scan_shift > $(SIGNOFF_DIR)/scan_shift.log 2>&1; status=$$?; \
+	tail -20 $(SIGNOFF_DIR)/scan_shift.log; [ $$status -eq 0 ]
 
 # ============================================================================
 # Picture
