@@ -409,3 +409,22 @@ CANDIDATES      Cells        Cell area (um2)   Registers   SLVT share
 
 The datapath alone grows by about 2,100 cells per candidate, so 12 is the
 nearest value the range allows. The runs are recorded in ``runs/``.
+
+8.1 RTL freeze and outline
+--------------------------
+
+The RTL is frozen at commit ``dfff643``. The outline is fixed from the
+measured cell area of that RTL (7,111 um2 at synthesis, 8,500 um2 placed
+with scan flops, taps, clock tree and repair buffers).
+
+=================  ===============================  ==============
+Figure             Value                            Area
+=================  ===============================  ==============
+Die                359.586 x 225.720 um             81,166 um2
+Core               355.266 x 221.400 um             78,656 um2
+Aspect ratio       1.60 : 1
+Utilization        54.1% (cells, taps, macros)
+=================  ===============================  ==============
+
+Later changes to the RTL need a reason from a report, a review or a failing
+test.

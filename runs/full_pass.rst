@@ -64,3 +64,60 @@ the specification leaves unread (``sym_modcod[0]``, ``htrans[0]``,
 ``hwdata[31:28]``) and on ``llr_modcod[0]``, which it defines as zero. They
 are listed under ``[[allow]]`` with their reasons, and ``--only structure``
 then passed.
+
+Sign-off
+--------
+
+``signoff run signoff/lipari_demap.toml`` on the routed layout took 44
+minutes on 8 threads. Its summary::
+
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          (0 markers outside the stock classes, 71,290 stock markers)
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  structure    4 of 6 items passed
+   ERROR record       runs/signoff.csv has no row for lipari_demap
+   SIGNOFF FAIL lipari_demap (not signed off): 27 passed; failed: structure, record
+
+The main figures of the run are listed below.
+
+=================================  ==================
+Figure                             Value
+=================================  ==================
+setup slack, func, SS              +34.7 ps
+setup slack, shift, SS             +39.4 ps
+hold slack, FF                     +8.0 ps
+clock latency (mean, SS)           210.5 ps
+clock skew (sign-off)              26.3 ps
+clock slew at typical              26.4 ps
+static IR drop                     0.88% (6.2 mV)
+power on the workload              125.3 mW (100.8 mW macros)
+lines and branches covered         98.8%, 98.9%
+mutants caught                     28 of 30, 16 of 20 in control
+die                                359.586 x 225.720 um
+placed cells                       60,653
+=================================  ==================
+
+Of the six mutants that survived, none has a better test yet (README, open
+items). ``rtl`` rests 669 of 29,259 compare points on random cycles.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the same layout, and
+each was first seen to fail on a broken input.
+
+==================  =====================================  =====================================================
+Check               Result                                 Broken input that failed it
+==================  =====================================  =====================================================
+clock               240.4 ps insertion, 24.9 ps skew (SS)  eight buffers ahead of one SRAM clock pin (388 ps, 164 ps)
+cells               10.6% SLVT                             RVT cells renamed to SLVT (79.3%)
+floorplan           54.1%, pins and macros as planned      ``llr_valid`` moved to the north edge
+four-state          no unknown output after reset          ``llr_valid`` reset removed (``llr_valid x``)
+scan shift          16 of 16 chains                        one scan input of chain 12 tied to another net
+==================  =====================================  =====================================================
+
+The scan shift step was added to ``make signoff`` after this run and was run
+on its own on the same netlist.

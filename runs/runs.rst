@@ -16,4 +16,5 @@ Run     Commit     Stage reached           WNS (ps)  TNS (ns)   Hold      Overfl
 T1      (early)    detailed placement      -88.6     -3.83      -         -          -      9,825       trial_placement.rst
 T2      (early)    detailed placement      -76.8     -3.15      -         -          -      8,140       trial_placement.rst
 T3      ad6ea24    detailed placement      -18.3     -0.11      -         -          -      7,111       trial_placement.rst
+S1      dfff643    sign-off (GDS)          +34.7     0.00       +8.0      2 tracks   0      8,500       full_pass.rst
 ======  =========  ======================  ========  =========  ========  =========  =====  ==========  ===========================
