@@ -72,13 +72,17 @@ Captured symbol                          Outcome
 sym_sof high, supported frame open       the open frame is truncated and discarded
                                          (FRAMES_TRUNCATED + 1), then the new frame starts
 sym_sof high, unsupported code           no frame is open afterwards (FRAMES_UNSUPPORTED + 1,
-                                         SYMBOLS_IGNORED + 1)
+                                         SYMBOLS_IGNORED + 1). The code takes no buffer,
+                                         gives no output and leaves the tracker as it was
 sym_sof low, supported frame open        the next symbol of that frame
 sym_sof low, no supported frame open     ignored (SYMBOLS_IGNORED + 1)
 =======================================  ==================================================
 
 "No supported frame open" covers the time after a complete frame, after an
 unsupported code, and after a core reset before the first ``sym_sof``.
+After a core reset the core also ignores every captured symbol, ``sym_sof``
+included and whatever its code, until it holds the configuration of the
+registers (section 6). These symbols count in SYMBOLS_IGNORED only.
 A truncated frame never appears on the ``llr_`` port. Symbols between a
 complete frame and the next ``sym_sof`` are ignored.
 
@@ -189,8 +193,9 @@ rst_n asserted               llr_valid is low from the next rising edge of clk. 
                              frame buffers and the counters are cleared and every frame in flight
                              is lost. The tracker restarts at its next supported frame.
 rst_n released               Let e1 be the first rising edge of clk after rst_n rises. Symbols at
-                             e1 and e2 are ignored. The symbol at e3 is the first one captured, so
-                             a sym_sof at e3 starts a frame. STATUS.CORE_READY rises.
+                             e1 and e2 are ignored and not counted. From e3 on symbols are
+                             captured, and a ``sym_sof`` starts a frame once the core holds the
+                             configuration (below). STATUS.CORE_READY rises.
 hresetn asserted             hreadyout is high, no register is written, and the registers return
                              to their reset values. The core keeps its configuration.
 hresetn released             Let e1 be the first rising edge of hclk after hresetn rises. An
@@ -201,9 +206,38 @@ hresetn released             Let e1 be the first rising edge of hclk after hrese
 
 After either reset ends, the core runs with the values that the registers read
 back, from the next ``sym_sof`` (section 5.1). The register side sends one
-transfer when it leaves reset and another when it sees the core leave reset.
-The handshake captures only on a rising request, and a reset only ever lowers
-a request, so a reset on either side never starts a transfer.
+transfer when it leaves reset and another when it sees that the core has been
+reset. The handshake captures only on a rising request, and a reset only ever
+lowers a request, so a reset on either side never starts a transfer.
+
+A core reset leaves the core without a configuration until a transfer that
+started after the reset was asserted has loaded its copies, at a clk edge C.
+A symbol captured before C is ignored, and the first ``sym_sof`` captured at or
+after C starts a frame with the values that the registers read back. The
+following bounds hold with ``hclk`` running.
+
+==========================================  =================================================
+Case                                        Edge C
+==========================================  =================================================
+rst_n low for at least 6 hclk cycles,       C = e1, so a ``sym_sof`` at e3 starts a frame
+register file out of reset
+rst_n low for less than one hclk cycle      C comes at least 8 clk cycles after e1, so a
+                                            frame starting at e3 is ignored whole
+any reset                                   C comes at most 24 clk cycles after e1, and at
+                                            most 6 hclk cycles after the register file's
+                                            own e1, whichever is later
+==========================================  =================================================
+
+The hclk side sees a core reset through a flag that the core sets in reset
+and clears only with a capture, so a reset pulse shorter than an ``hclk``
+period still brings a transfer. The reset of either side never tears a
+transfer. The configuration is held for the transfer in an ``hclk`` register
+without reset, and the counters for a snapshot in a ``clk`` register without
+reset, each loaded only when a transfer starts. A reset therefore needs no
+minimum width for a capture under way. The counters and the snapshot capture
+see the core reset through one register, one cycle after the rest of the
+core, so that a capture and the clearing of the counters never meet at an
+edge where the asynchronous assertion reaches only some of their bits.
 
 7. Test mode
 ============

@@ -18,7 +18,8 @@ module demap_config_xfer #(
     input  logic        core_reset_n,
     output logic [7:0]  core_gain_radius,
     output logic [7:0]  core_gain_phase,
-    output logic [27:0] core_clip
+    output logic [27:0] core_clip,
+    output logic        core_config_ready
 );
 
     logic        config_pending;
@@ -120,5 +121,8 @@ module demap_config_xfer #(
             end
         end
     end
+
+    // The core takes no symbol while its copies may differ from the registers.
+    assign core_config_ready = ~config_stale;
 
 endmodule

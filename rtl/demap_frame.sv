@@ -20,6 +20,7 @@ module demap_frame
     input  logic [7:0]      core_gain_radius,
     input  logic [7:0]      core_gain_phase,
     input  logic [27:0]     core_clip,
+    input  logic            config_ready,
 
     output logic            in_valid,
     output logic            in_first,
@@ -54,7 +55,8 @@ module demap_frame
     output logic [31:0]     count_frames_dropped,
     output logic [31:0]     count_frames_truncated,
     output logic [31:0]     count_frames_unsupported,
-    output logic [31:0]     count_symbols_ignored
+    output logic [31:0]     count_symbols_ignored,
+    output logic            count_reset_n
 );
 
     // ========================================================================
@@ -101,16 +103,20 @@ module demap_frame
     logic        truncate;
     logic        next;
     logic        final_symbol;
+    logic        waiting;
     logic        ignored;
 
     assign decoded     = modcod_lookup(captured_modcod);
     assign clip_levels = {4'd0, core_clip};
 
-    assign start        = captured && captured_sof && decoded.supported;
-    assign unsupported  = captured && captured_sof && !decoded.supported;
+    // After a core reset no frame is open, and a sym_sof is ignored until the
+    // core holds the configuration of the registers (config_ready).
+    assign start        = captured && config_ready && captured_sof && decoded.supported;
+    assign unsupported  = captured && config_ready && captured_sof && !decoded.supported;
+    assign waiting      = captured && !config_ready && captured_sof;
     assign truncate     = captured && captured_sof && open;
     assign next         = captured && !captured_sof && open;
-    assign ignored      = unsupported || (captured && !captured_sof && !open);
+    assign ignored      = unsupported || waiting || (captured && !captured_sof && !open);
 
     // remaining counts the symbols still to come plus one
     assign final_symbol = next && (remaining == 16'd2);
@@ -255,6 +261,13 @@ module demap_frame
     logic [31:0] count [5];
     logic [4:0]  low_full;
 
+    // The counters and the snapshot capture take the core reset from this
+    // register, so that all of them see its asynchronous assertion at the same
+    // edge. It lags rst_n by one cycle; the counters lag their events by one too.
+    always_ff @(posedge clk) begin
+        count_reset_n <= rst_n;
+    end
+
     // Events are registered first, the counters lag by one cycle
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -267,7 +280,7 @@ module demap_frame
     // The upper half steps on a registered carry to keep the adder short
     for (genvar index = 0; index < 5; index++) begin : g_counter
         always_ff @(posedge clk) begin
-            if (!rst_n) begin
+            if (!count_reset_n) begin
                 count[index]    <= 32'd0;
                 low_full[index] <= 1'b0;
             end else if (count_event[index]) begin

@@ -24,6 +24,8 @@ module demap_regs (
     output logic [7:0]  core_gain_radius,
     output logic [7:0]  core_gain_phase,
     output logic [27:0] core_clip,
+    output logic        core_config_ready,
+    input  logic        count_reset_n,
     input  logic [31:0] count_frames_out,
     input  logic [31:0] count_frames_dropped,
     input  logic [31:0] count_frames_truncated,
@@ -197,7 +199,8 @@ module demap_regs (
         .core_reset_n     (core_reset_n),
         .core_gain_radius (core_gain_radius),
         .core_gain_phase  (core_gain_phase),
-        .core_clip        (core_clip)
+        .core_clip        (core_clip),
+        .core_config_ready (core_config_ready)
     );
 
     demap_snapshot_xfer u_snapshot (
@@ -209,7 +212,7 @@ module demap_regs (
         .snapshot_valid (snapshot_valid),
         .snapshot       (snapshot),
         .clk            (clk),
-        .core_reset_n   (core_reset_n),
+        .count_reset_n  (count_reset_n),
         .counters       ({count_symbols_ignored, count_frames_unsupported, count_frames_truncated,
                           count_frames_dropped, count_frames_out})
     );

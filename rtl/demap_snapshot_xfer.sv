@@ -11,7 +11,7 @@ module demap_snapshot_xfer (
     output logic         snapshot_valid,
     output logic [159:0] snapshot,
     input  logic         clk,
-    input  logic         core_reset_n,
+    input  logic         count_reset_n,
     input  logic [159:0] counters
 );
 
@@ -76,7 +76,10 @@ module demap_snapshot_xfer (
     // The request synchronizer and the acknowledge have no reset, so that a core
     // reset between a capture and the hclk side's copy cannot start a second
     // capture while counter_hold is being copied. Both follow the request, so
-    // they settle within three clk cycles from any start state.
+    // they settle within three clk cycles from any start state. The capture is
+    // gated by the counters' own registered reset, count_reset_n, not by the
+    // asynchronously asserted core reset, so that the capture and the clearing
+    // of the counters see a reset at the same edge and no capture is torn.
     demap_sync u_snapshot_request_sync (
         .clk     (clk),
         .reset_n (1'b1),
@@ -84,10 +87,10 @@ module demap_snapshot_xfer (
         .q       (snapshot_request_sync)
     );
 
-    assign snapshot_capture = snapshot_request_sync & ~snapshot_ack & core_reset_n;
+    assign snapshot_capture = snapshot_request_sync & ~snapshot_ack & count_reset_n;
 
     always_ff @(posedge clk) begin
-        snapshot_ack <= snapshot_request_sync & (snapshot_ack | core_reset_n);
+        snapshot_ack <= snapshot_request_sync & (snapshot_ack | count_reset_n);
     end
 
     // Held counters

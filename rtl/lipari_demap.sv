@@ -75,6 +75,8 @@ module lipari_demap #(
     logic [7:0]  core_gain_radius;
     logic [7:0]  core_gain_phase;
     logic [27:0] core_clip;
+    logic        core_config_ready;
+    logic        count_reset_n;
     logic [31:0] count_frames_out;
     logic [31:0] count_frames_dropped;
     logic [31:0] count_frames_truncated;
@@ -99,6 +101,8 @@ module lipari_demap #(
         .core_gain_radius         (core_gain_radius),
         .core_gain_phase          (core_gain_phase),
         .core_clip                (core_clip),
+        .core_config_ready        (core_config_ready),
+        .count_reset_n            (count_reset_n),
         .count_frames_out         (count_frames_out),
         .count_frames_dropped     (count_frames_dropped),
         .count_frames_truncated   (count_frames_truncated),
@@ -153,6 +157,7 @@ module lipari_demap #(
         .core_gain_radius         (core_gain_radius),
         .core_gain_phase          (core_gain_phase),
         .core_clip                (core_clip),
+        .config_ready             (core_config_ready),
         .in_valid                 (in_valid),
         .in_first                 (in_first),
         .in_restart               (in_restart),
@@ -183,7 +188,8 @@ module lipari_demap #(
         .count_frames_dropped     (count_frames_dropped),
         .count_frames_truncated   (count_frames_truncated),
         .count_frames_unsupported (count_frames_unsupported),
-        .count_symbols_ignored    (count_symbols_ignored)
+        .count_symbols_ignored    (count_symbols_ignored),
+        .count_reset_n            (count_reset_n)
     );
 
     // ========================================================================
