@@ -114,7 +114,9 @@ for {set index 0} {$index < [llength $macros]} {incr index} {
 # ============================================================================
 
 # Movable cells are not legal until detailed placement, so only faults that
-# name a macro, tap or endcap count here. Those of movable cells are told.
+# name a macro, tap or endcap count here. Those of movable cells are told. A
+# fixed cell that a movable cell overlaps is named alone in an overlap fault,
+# so such a fault is also left to detailed placement.
 set placement_file $report_dir/5_global_placement.json
 file delete $placement_file
 if {![catch {check_placement -report_file_name $placement_file} message]} {
@@ -136,7 +138,24 @@ if {![catch {check_placement -report_file_name $placement_file} message]} {
             set name [string map {\\\\ \\ \\\" \"} $escaped]
             incr listed
             set instance [$block findInst $name]
-            if {$instance eq "NULL" || [$instance isFixed]} {
+            set intruder ""
+            if {$instance ne "NULL" && [$instance isFixed]} {
+                set fixed_box [$instance getBBox]
+                foreach other [$block getInsts] {
+                    if {[$other isFixed] || ![$other isPlaced]} {
+                        continue
+                    }
+                    set other_box [$other getBBox]
+                    if {[$other_box xMin] < [$fixed_box xMax] && [$other_box xMax] > [$fixed_box xMin]
+                        && [$other_box yMin] < [$fixed_box yMax] && [$other_box yMax] > [$fixed_box yMin]} {
+                        set intruder [$other getName]
+                        break
+                    }
+                }
+            }
+            if {$intruder ne ""} {
+                dict incr movable $category
+            } elseif {$instance eq "NULL" || [$instance isFixed]} {
                 if {[incr fixed_faults] <= 20} {
                     finding FAIL "placement: $category names $name"
                 }
