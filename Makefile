@@ -15,6 +15,7 @@ LOGS        := $(FLOW_DIR)/logs
 REPORTS     := $(FLOW_DIR)/reports
 
 include tools/tools.mk
+include flow/views.mk
 
 RTL_FILES    = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES   := $(wildcard constraints/*.sdc)
