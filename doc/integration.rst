@@ -9,22 +9,27 @@ Lipari-DEMAP integration notes
 1. Views
 ========
 
-``lipari_demap`` is delivered as a hard block in ASAP7. The Makefile builds
-the views below from the committed sources.
+``lipari_demap`` is delivered as a hard block in ASAP7. ``make views``
+builds the views below into ``build/views`` from the routed layout, with a
+manifest of their sources and hashes, and checks them with
+``scripts/check_views.py``.
 
-================  =====================================  =====================
-View              File                                   Target
-================  =====================================  =====================
-Netlist           build/flow/final.v                     ``make layout``
-Layout            build/flow/final.def, final.gds        ``make layout``
-Parasitics        build/flow/final.spef                  ``make layout``
-Constraints       constraints/func.sdc, shift.sdc        (committed)
-================  =====================================  =====================
+==============  ==================================  ==================================================
+View            File                                Content
+==============  ==================================  ==================================================
+Layout          lipari_demap.gds                    the merged GDS, cells and SRAM macros included
+Abstract        lipari_demap.lef                    pins, M1 to M8 blocked, M9 supply straps as pins
+Timing          lipari_demap_SS.lib, _FF.lib        one model per corner, from the extracted layout
+Netlist         lipari_demap.v                      the routed netlist without fill cells
+Parasitics      lipari_demap.spef                   the extraction of the routed layout
+Constraints     lipari_demap_func.sdc, _shift.sdc   each mode's constraints, written out resolved
+==============  ==================================  ==================================================
 
-The abstract (LEF) and the timing models (Liberty at SS and FF) are not
-built yet. They are to be written from an SDC without ``set_driving_cell``,
-in a session with one corner loaded each, so that the fast view keeps its
-own clock-to-output.
+Each timing model is written in a session with only its own corner loaded,
+so that the fast model keeps its own clock-to-output, and from constraints
+without ``set_driving_cell``, which would otherwise add the driver of the
+clock port to every arc. The constraints name their port budgets against a
+register clock pin at the mean clock arrival, as sign-off reads them.
 
 2. Clocks and resets
 ====================
@@ -48,8 +53,9 @@ macro charged 4 mW. The chip's own drop adds to it.
 4. Routing over the block
 =========================
 
-Signals inside the block use M1 to M7. M8 and M9 carry only the supply mesh,
-so the chip may not route signals over the block below M10.
+Signals inside the block use M1 to M7. M8 and M9 carry only the supply mesh.
+The abstract blocks M1 to M8 over the whole block, and M9 outside the supply
+straps is free for the chip's own mesh, aligned to the block's straps.
 
 5. Test
 =======
