@@ -244,9 +244,34 @@ package demap_model_pkg;
       end
     endfunction
 
+    // A twin that shares the completed frames and copies the rest, for a frame
+    // that may run with one of several configurations
+    function demap_model copy();
+      demap_model twin;
+      twin                     = new();
+      twin.radius              = radius;
+      twin.correction          = correction;
+      twin.in_flight           = in_flight;
+      twin.epoch_open          = epoch_open;
+      twin.epoch_constellation = epoch_constellation;
+      twin.open_frame          = open_frame;
+      twin.completed           = completed;
+      twin.next_number         = next_number;
+      twin.frames_truncated    = frames_truncated;
+      twin.frames_unsupported  = frames_unsupported;
+      twin.symbols_ignored     = symbols_ignored;
+      return twin;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Frame rules
     // ------------------------------------------------------------------------
+
+    // A symbol captured after a core reset and before the core holds its
+    // configuration, sym_sof and code regardless
+    function void capture_unconfigured();
+      symbols_ignored++;
+    endfunction
 
     function void capture(longint cycle, bit sof, int sample_i, int sample_q,
                           logic [7:0] code, int noise,

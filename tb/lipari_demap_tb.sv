@@ -12,7 +12,14 @@ module lipari_demap_tb;
   // ==========================================================================
 
   // llr_ready low cycles per 256APSK frame without loss, measured on the RTL
-  localparam int          STALL_LIMIT      = 5400;
+  localparam int          STALL_LIMIT        = 5400;
+
+  // Bounds of the edge C after a core reset, in clk edges after e1 and in
+  // hclk cycles
+  localparam int          CONFIG_EARLIEST    = 8;
+  localparam int          CONFIG_LATEST      = 24;
+  localparam int          CONFIG_LATEST_HCLK = 6;
+  localparam int          LONG_RESET_HCLK    = 6;
 
   localparam real         HCLK_PERIOD_NS   = 4.0;
   localparam real         CORDIC_GAIN      = 1.6467602581;
@@ -141,6 +148,9 @@ module lipari_demap_tb;
   int         ready_mode     = 0;
   int         ready_percent  = 100;
   int         stall_left     = 0;
+  bit         sending        = 0;
+  bit         stream_stop    = 0;
+  int         streamed       = 0;
 
   function automatic real now_ns();
     return $realtime / 1ns;
@@ -191,6 +201,17 @@ module lipari_demap_tb;
   bit          config_blocked_bus  = 1;
   bit          config_blocked_core = 1;
 
+  // Reset edges, for the window of the edge C
+  real         core_fall_ns        = 0.0;
+  real         core_rise_ns        = 0.0;
+  real         bus_first_ns        = -1.0e6;
+  bit          bus_first_pending   = 0;
+  bit          bus_quiet           = 0;
+  bit          config_at_release   = 0;
+  bit          config_waits_bus    = 0;
+  real         config_earliest_ns  = 0.0;
+  real         config_deadline_ns  = 0.0;
+
   function automatic void config_changed(real settle_ns);
     if (gain_register != core_gain || clip_register != core_clip) begin
       core_gain = gain_register;
@@ -211,6 +232,10 @@ module lipari_demap_tb;
       config_blocked_bus = 1;
     gain_register = GAIN_RESET;
     clip_register = CLIP_RESET;
+    if (rst_n !== 1'b1)
+      bus_quiet = 0;
+    if (now_ns() < config_deadline_ns)
+      config_waits_bus = 1;
   end
 
   always @(posedge hresetn) begin
@@ -218,21 +243,68 @@ module lipari_demap_tb;
       config_settle_ns = now_ns() + RESET_SETTLE * HCLK_PERIOD_NS;
     config_blocked_bus = 0;
     config_changed(now_ns() + RESET_SETTLE * HCLK_PERIOD_NS);
+    bus_first_pending = 1;
   end
 
+  // A write that meets a core reset still waits the long settle time.
+  // Otherwise the core runs with the register values from the edge C on.
   always @(negedge rst_n) begin
+    core_fall_ns = now_ns();
+    bus_quiet    = (hresetn === 1'b1) && !bus_first_pending
+                   && bus_first_ns + CONFIG_LATEST_HCLK * HCLK_PERIOD_NS <= now_ns();
     if (now_ns() < config_settle_ns)
       config_blocked_core = 1;
   end
 
   always @(posedge rst_n) begin
-    if (config_blocked_core || gain_register != GAIN_RESET || clip_register != CLIP_RESET
-        || core_gain != GAIN_RESET || core_clip != CLIP_RESET)
-      if (now_ns() + RESET_SETTLE * HCLK_PERIOD_NS > config_settle_ns)
-        config_settle_ns = now_ns() + RESET_SETTLE * HCLK_PERIOD_NS;
+    core_rise_ns = now_ns();
+    if (config_blocked_core && now_ns() + RESET_SETTLE * HCLK_PERIOD_NS > config_settle_ns)
+      config_settle_ns = now_ns() + RESET_SETTLE * HCLK_PERIOD_NS;
     config_blocked_core = 0;
-    config_changed(now_ns() + RESET_SETTLE * HCLK_PERIOD_NS);
+    core_gain           = gain_register;
+    core_clip           = clip_register;
   end
+
+  // The register file's own e1
+  always @(posedge hclk) begin
+    if (bus_first_pending && hresetn === 1'b1) begin
+      bus_first_pending = 0;
+      bus_first_ns      = now_ns();
+      if (config_waits_bus) begin
+        config_waits_bus = 0;
+        if (bus_first_ns + CONFIG_LATEST_HCLK * HCLK_PERIOD_NS > config_deadline_ns)
+          config_deadline_ns = bus_first_ns + CONFIG_LATEST_HCLK * HCLK_PERIOD_NS;
+      end
+    end
+  end
+
+  // Window of C, set at the core's e1. Only its bounds are known, so a
+  // sym_sof between them is a fault of the bench.
+  function automatic void config_window();
+    real low_ns;
+    low_ns              = core_rise_ns - core_fall_ns;
+    config_at_release   = bus_quiet && low_ns >= LONG_RESET_HCLK * HCLK_PERIOD_NS;
+    config_earliest_ns  = now_ns();
+    config_deadline_ns  = now_ns();
+    config_waits_bus    = 0;
+    if (config_at_release)
+      return;
+    if (low_ns < HCLK_PERIOD_NS)
+      config_earliest_ns += CONFIG_EARLIEST * period_ns;
+    config_deadline_ns += CONFIG_LATEST * period_ns;
+    if (bus_first_pending || hresetn !== 1'b1)
+      config_waits_bus = 1;
+    else if (bus_first_ns + CONFIG_LATEST_HCLK * HCLK_PERIOD_NS > config_deadline_ns)
+      config_deadline_ns = bus_first_ns + CONFIG_LATEST_HCLK * HCLK_PERIOD_NS;
+  endfunction
+
+  function automatic bit before_config();
+    return now_ns() < config_earliest_ns - 0.01;
+  endfunction
+
+  function automatic bit config_certain();
+    return !config_waits_bus && now_ns() > config_deadline_ns - 0.01;
+  endfunction
 
   task automatic wait_config_settled();
     while (config_blocked_bus || config_blocked_core || now_ns() < config_settle_ns)
@@ -244,12 +316,24 @@ module lipari_demap_tb;
   // Symbol capture and model
   // ==========================================================================
 
-  int core_release_edges = 0;
-  bit core_in_reset      = 0;
-  bit outputs_judged     = 0;
+  int          core_release_edges = 0;
+  bit          core_in_reset      = 0;
+  bit          outputs_judged     = 0;
+  bit          model_paused       = 0;
+
+  // A frame that may run with any of several whole register states has one
+  // model for each, narrowed down by its beats
+  bit          alternatives_armed = 0;
+  int          alternative_number = -1;
+  logic [31:0] alternative_gains [$];
+  logic [31:0] alternative_clips [$];
+  demap_model  alternative_models [$];
 
   function automatic void capture_symbol();
-    modcod_t entry;
+    modcod_t    entry;
+    int         sample_i;
+    int         sample_q;
+    demap_model twin;
 
     if (rst_n !== 1'b1) begin
       if (!core_in_reset)
@@ -260,18 +344,47 @@ module lipari_demap_tb;
     end
 
     core_in_reset = 0;
-    if (core_release_edges < 3)
+    if (core_release_edges < 3) begin
       core_release_edges++;
-    if (core_release_edges < 3 || sym_valid !== 1'b1)
+      if (core_release_edges == 1)
+        config_window();
+    end
+    if (core_release_edges < 3 || sym_valid !== 1'b1 || model_paused)
       return;
 
+    if (before_config()) begin
+      model.capture_unconfigured();
+      foreach (alternative_models[k])
+        alternative_models[k].capture_unconfigured();
+      return;
+    end
+
     entry = modcod_lookup(sym_modcod);
-    if (sym_sof === 1'b1 && entry.supported)
+    if (sym_sof === 1'b1 && !config_certain())
+      fail("bench: sym_sof while the core may still be without its configuration");
+    else if (sym_sof === 1'b1 && entry.supported && !alternatives_armed)
       if (config_blocked_bus || config_blocked_core || now_ns() < config_settle_ns)
         fail("bench: a frame starts while the configuration is changing");
 
-    model.capture(cycle, sym_sof, int'($signed(sym_i)), int'($signed(sym_q)), sym_modcod,
-                  int'(sym_noise), core_gain, core_clip);
+    sample_i = int'($signed(sym_i));
+    sample_q = int'($signed(sym_q));
+    if (alternatives_armed && sym_sof === 1'b1 && entry.supported) begin
+      alternatives_armed = 0;
+      alternative_number = model.next_number;
+      alternative_models.delete();
+      foreach (alternative_gains[k])
+        if (alternative_gains[k] !== core_gain || alternative_clips[k] !== core_clip) begin
+          twin = model.copy();
+          twin.capture(cycle, 1'b1, sample_i, sample_q, sym_modcod, int'(sym_noise),
+                       alternative_gains[k], alternative_clips[k]);
+          alternative_models.push_back(twin);
+        end
+    end else begin
+      foreach (alternative_models[k])
+        alternative_models[k].capture(cycle, sym_sof, sample_i, sample_q, sym_modcod, int'(sym_noise),
+                                      core_gain, core_clip);
+    end
+    model.capture(cycle, sym_sof, sample_i, sample_q, sym_modcod, int'(sym_noise), core_gain, core_clip);
   endfunction
 
   // ==========================================================================
@@ -279,6 +392,7 @@ module lipari_demap_tb;
   // ==========================================================================
 
   demap_frame   current;
+  demap_frame   alternative_frames [$];
   demap_frame   last_dropped;
   int           beat            = 0;
   longint       frames_out      = 0;
@@ -312,6 +426,10 @@ module lipari_demap_tb;
 
   function automatic void core_reset_seen();
     model.reset();
+    alternative_models.delete();
+    alternative_frames.delete();
+    alternatives_armed = 0;
+    alternative_number = -1;
     current        = null;
     beat           = 0;
     frames_out     = 0;
@@ -346,12 +464,52 @@ module lipari_demap_tb;
     return 0;
   endfunction
 
+  // The alternative models pop their own copy of each frame
+  function automatic demap_frame pop_completed();
+    alternative_frames.delete();
+    foreach (alternative_models[k])
+      alternative_frames.push_back(alternative_models[k].completed.pop_front());
+    return model.completed.pop_front();
+  endfunction
+
+  // Keep the models whose frame matches this beat, the first of them as the
+  // model from here on
+  function automatic void narrow_alternatives();
+    demap_model models [$];
+    demap_frame frames [$];
+    if (llr_data === current.word(beat)) begin
+      models.push_back(model);
+      frames.push_back(current);
+    end
+    foreach (alternative_frames[k])
+      if (llr_data === alternative_frames[k].word(beat)) begin
+        models.push_back(alternative_models[k]);
+        frames.push_back(alternative_frames[k]);
+      end
+    if (models.size() == 0)
+      return;
+    model   = models.pop_front();
+    current = frames.pop_front();
+    alternative_models = models;
+    alternative_frames = frames;
+  endfunction
+
+  function automatic void settle_alternatives();
+    string note;
+    note = (alternative_models.size() > 0) ? ", as did another candidate" : "";
+    $display("frame %0d ran with TRACK_GAIN %h and a clip level of %0d%s", current.number,
+             {16'h0, 8'(current.gain_phase), 8'(current.gain_radius)}, current.clip, note);
+    alternative_models.delete();
+    alternative_frames.delete();
+    alternative_number = -1;
+  endfunction
+
   // A frame that may be dropped is taken to be the one on llr_ when the
   // first beat matches it.
   function automatic demap_frame next_frame();
     demap_frame frame;
     while (model.completed.size() > 0) begin
-      frame = model.completed.pop_front();
+      frame = pop_completed();
       if (drop_plan.exists(frame.number) && drop_plan[frame.number] == MAY_DROP) begin
         if (llr_data === frame.word(0))
           return frame;
@@ -408,6 +566,11 @@ module lipari_demap_tb;
         stall_left = stall_every;
     end
 
+    if (current.number == alternative_number) begin
+      narrow_alternatives();
+      if (alternative_models.size() == 0 || beat == FRAME_WORDS - 1)
+        settle_alternatives();
+    end
     expected = current.word(beat);
     if (llr_data !== expected) begin
       $display("  frame %0d (code %0d), beat %0d", current.number, current.code, beat);
@@ -514,6 +677,7 @@ module lipari_demap_tb;
     logic [2:0]  size;
     logic [31:0] data;
     bit          external;
+    int          waits;
   } bus_request_t;
 
   bus_request_t bus_queue [$];
@@ -697,7 +861,7 @@ module lipari_demap_tb;
       next_owner        = address_phase.external;
       next_hwdata       = address_phase.write ? address_phase.data : $urandom;
       if (address_phase.external) begin
-        external_left   = $urandom_range(3);
+        external_left   = (address_phase.waits >= 0) ? address_phase.waits : $urandom_range(3);
         next_external_ready = (external_left == 0);
       end else begin
         next_external_ready = 1'b1;
@@ -736,7 +900,7 @@ module lipari_demap_tb;
   end
 
   function automatic int bus_post(bit write, logic [11:0] address, logic [31:0] data,
-                                  logic [2:0] size = 3'd2, bit external = 0);
+                                  logic [2:0] size = 3'd2, bit external = 0, int waits = -1);
     bus_request_t request;
     request.id       = bus_posted++;
     request.write    = write;
@@ -744,6 +908,7 @@ module lipari_demap_tb;
     request.size     = size;
     request.data     = data;
     request.external = external;
+    request.waits    = waits;
     bus_queue.push_back(request);
     return request.id;
   endfunction
@@ -836,7 +1001,7 @@ module lipari_demap_tb;
         quiet = cycle;
       if (current == null && model.completed.size() > 0 && cycle - quiet > 200) begin
         if (predict_drop(model.completed[0])) begin
-          void'(model.completed.pop_front());
+          void'(pop_completed());
           frames_dropped++;
           quiet = cycle;
         end
@@ -1082,6 +1247,22 @@ module lipari_demap_tb;
     drive_symbol(1, $urandom_range(4095) - 2048, $urandom_range(4095) - 2048, unsupported_code(), $urandom);
   endtask
 
+  // A whole frame with idle_after[s] idle cycles after symbol s
+  task automatic send_spaced(logic [7:0] code, real level, int idle_after [$]);
+    modcod_t entry;
+    int      noise;
+    int      sample_i;
+    int      sample_q;
+    entry = modcod_lookup(code);
+    noise = noise_for(code, level);
+    for (int s = 0; s < int'(entry.frame_symbols); s++) begin
+      random_symbol(int'(entry.constellation), sample_i, sample_q);
+      drive_symbol(s == 0, sample_i, sample_q, code, noise);
+      if (s < idle_after.size() && idle_after[s] > 0)
+        drive_idle(idle_after[s]);
+    end
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -1115,6 +1296,16 @@ module lipari_demap_tb;
     rst_n = 1'b0;
     wait_cycles(low_cycles);
     #(period_ns * 0.45 * 1ns);
+    rst_n = 1'b1;
+  endtask
+
+  // rst_n low for low_ns from 0.3 of a period after a clk edge. Keep the
+  // fraction of low_ns below 0.15, so that the release misses both edges.
+  task automatic core_reset_for(real low_ns);
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b0;
+    #(low_ns * 1ns);
     rst_n = 1'b1;
   endtask
 
@@ -1195,6 +1386,13 @@ module lipari_demap_tb;
       end
     join
     check_counters("psk");
+
+    // NOISE at 1 and symbols spread wide, so that LLRs from candidates two
+    // and three points away are not always clipped
+    wait_config_settled();
+    sigma = 0.4 * point_spacing[1];
+    send_frame(CODE_8PSK_35, 1);
+    check_counters("psk, far candidates");
   endtask
 
   // 16APSK, 32APSK and 64APSK with several clip levels and noise scales
@@ -1457,6 +1655,311 @@ module lipari_demap_tb;
     drive_symbol(1, -500, 900, CODE_128APSK, 400);
     send_level(CODE_256APSK, random_level());
     check_counters("resets, frame at the third edge");
+
+    config_after_core_reset();
+    measure_config_edge();
+    first_access_after_bus_reset();
+    snapshot_across_core_reset();
+    bus_reset_in_transfer();
+  endtask
+
+  // Wait until the frame with several candidate configurations has shown
+  // which one it ran with
+  task automatic wait_alternatives();
+    longint limit;
+    limit = cycle + 3 * OUTPUT_TIMEOUT;
+    while (alternatives_armed || alternative_number >= 0) begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        fail("bench: the frame with candidate configurations never left llr_");
+        return;
+      end
+    end
+  endtask
+
+  // A non-default configuration, then frames right after a core reset
+  task automatic config_after_core_reset();
+    longint expected [5];
+
+    reg_write(ADDR_GAIN, 32'h0000_3A50);
+    set_clip(6, 5);
+    wait_config_settled();
+
+    // After a 1 ns pulse a frame from e3 is ignored whole, and the next one,
+    // which starts well after C, runs with the written values
+    core_reset_for(1.0);
+    drive_idle(2);
+    send_level(CODE_256APSK, 0.0);
+    fork
+      send_level(CODE_256APSK, 0.0);
+      begin
+        wait_cycles(300);
+        take_snapshot();
+        expected = '{0, 0, 0, 0, 8100};
+        compare_counters("resets, frame from e3 after a 1 ns core reset", expected);
+      end
+    join
+    check_counters("resets, frame after the bound of C");
+
+    // After seven hclk cycles in reset the frame at e3 runs
+    core_reset_for(7 * HCLK_PERIOD_NS + 0.1);
+    drive_idle(2);
+    send_level(CODE_256APSK, 0.0);
+    check_counters("resets, frame at e3 after a long core reset");
+  endtask
+
+  // Position of C over reset lengths and clock phases, checked against its
+  // bounds and kept out of the model. Every sym_sof from e3 on starts a
+  // frame once the core holds its configuration, so the ignored ones give C.
+  task automatic measure_config_edge();
+    real lengths [$];
+    int  first;
+    int  group;
+    int  lowest [3];
+    int  highest [3];
+    string names [3];
+
+    lengths = '{1.0, 2.0, 3.8, 5.0, 7.1, 10.0, 13.1, 17.0, 23.0, 24.1, 40.0};
+    names   = '{"under one hclk cycle", "between", "at least six hclk cycles"};
+    lowest  = '{99, 99, 99};
+    highest = '{-1, -1, -1};
+    model_paused = 1;
+
+    foreach (lengths[n])
+      for (int phase = 0; phase < 4; phase++) begin
+        @(posedge hclk);
+        repeat (phase) @(posedge clk);
+        core_reset_for(lengths[n]);
+        drive_idle(2);
+        repeat (40)
+          drive_symbol(1, 900, -400, CODE_256APSK, 100);
+        send_unsupported();
+        take_snapshot();
+
+        first = int'(snapshot[4]) - 1;
+        group = (lengths[n] < HCLK_PERIOD_NS) ? 0 : (lengths[n] >= LONG_RESET_HCLK * HCLK_PERIOD_NS) ? 2 : 1;
+        $display("resets: rst_n low %0.1f ns, phase %0d: first sym_sof taken at e3 + %0d",
+                 lengths[n], phase, first);
+        if (snapshot[0] !== 32'd0 || snapshot[1] !== 32'd0 || snapshot[3] !== 32'd1
+            || int'(snapshot[2]) != 40 - first)
+          fail($sformatf("resets: counters %0d %0d %0d %0d %0d after 40 sym_sof from e3 and an unsupported one",
+                         snapshot[0], snapshot[1], snapshot[2], snapshot[3], snapshot[4]));
+        if (first > CONFIG_LATEST - 2)
+          fail($sformatf("resets: C later than e1 + %0d after rst_n low for %0.1f ns", CONFIG_LATEST, lengths[n]));
+        if (group == 0 && first < CONFIG_EARLIEST - 2)
+          fail($sformatf("resets: C earlier than e1 + %0d after rst_n low for %0.1f ns", CONFIG_EARLIEST, lengths[n]));
+        if (group == 2 && first != 0)
+          fail($sformatf("resets: sym_sof at e3 not taken after rst_n low for %0.1f ns", lengths[n]));
+        if (first < lowest[group])
+          lowest[group] = first;
+        if (first > highest[group])
+          highest[group] = first;
+      end
+
+    for (int k = 0; k < 3; k++)
+      $display("resets: rst_n low %s: first sym_sof taken from e3 + %0d to e3 + %0d",
+               names[k], lowest[k], highest[k]);
+
+    // Counters and tracker back in step with the model
+    model_paused = 0;
+    core_reset_for(10 * HCLK_PERIOD_NS);
+    wait_cycles(20);
+  endtask
+
+  // The first transfer after a bus reset, with hready from another slave at
+  // the edge that samples its address phase: a write at e1, at e2 behind a
+  // transfer of the other slave at e1, at e2 behind one with a wait state,
+  // and a first one at e3. The write is read back and used by a frame.
+  task automatic first_access_after_bus_reset();
+    int          hold_edges [4];
+    int          other_waits [4];
+    int          address_edge [4];
+    int          levels [4];
+    int          write;
+    logic [31:0] word;
+    logic [31:0] value;
+
+    hold_edges   = '{2, 1, 2, 1};
+    other_waits  = '{0, 0, 1, 1};
+    address_edge = '{1, 2, 2, 3};
+    levels       = '{4, 7, 9, 13};
+
+    for (int k = 0; k < 4; k++) begin
+      @(posedge hclk);
+      #(0.7ns);
+      hresetn = 1'b0;
+      wait_hclk(4);
+
+      #(1.0ns);
+      word = {CLIP_RESET[31:28], 4'(levels[k]), CLIP_RESET[23:0]};
+      void'(bus_post($urandom_range(1), 12'h800 | 12'(4 * $urandom_range(255)), $urandom, 3'd2, 1,
+                     other_waits[k]));
+      write = bus_post(1, ADDR_CLIP, word);
+      wait_hclk(hold_edges[k]);
+      #(1.3ns);
+      hresetn = 1'b1;
+
+      bus_wait(write);
+      if (bus_error[write])
+        fail($sformatf("resets: ERROR for the write at e%0d after the bus reset", address_edge[k]));
+      if (address_edge[k] < 3 && bus_waits[write] < 1)
+        fail($sformatf("resets: write at e%0d after the bus reset had no wait state", address_edge[k]));
+      reg_read(ADDR_CLIP, value);
+      if (value !== word)
+        fail($sformatf("resets: CLIP reads %h after the write at e%0d, expected %h", value, address_edge[k], word));
+
+      wait_config_settled();
+      while (sending)
+        @(posedge clk);
+      sending = 1;
+      fork
+        begin
+          send_level(CODE_256APSK, 0.0);
+          sending = 0;
+        end
+      join_none
+      wait_cycles(8);
+    end
+    while (sending)
+      @(posedge clk);
+    check_counters("resets, first transfers after a bus reset");
+  endtask
+
+  // A core reset at points across a counter snapshot, with the counters
+  // moving until the reset and ignored symbols from its release on. A read
+  // returns the counters of one edge before the reset or the cleared ones,
+  // and a snapshot asked for in reset the cleared ones.
+  task automatic snapshot_across_core_reset();
+    longint base [5];
+    longint step;
+    bit     cleared;
+    bit     held;
+    int     held_delays [$];
+    int     delays [$];
+
+    for (int delay = 0; delay < 20; delay++)
+      delays.push_back(delay);
+    delays.push_back(24);
+    delays.push_back(32);
+    delays.push_back(40);
+    delays.push_back(-1);
+
+    send_level(CODE_256APSK, 0.0);
+    settle_output();
+
+    foreach (delays[n]) begin
+      int delay;
+      delay = delays[n];
+      send_level(CODE_128APSK, 0.0, 3);
+      send_unsupported();
+      send_loose(4);
+      wait_cycles(16);
+      base = '{frames_out, frames_dropped, model.frames_truncated, model.frames_unsupported,
+               model.symbols_ignored};
+
+      if (delay < 0) begin
+        @(posedge clk);
+        #(period_ns * 0.3 * 1ns);
+        rst_n = 1'b0;
+        wait_hclk(4);
+        reg_write(ADDR_SNAPSHOT, 32'h1);
+        wait_hclk(6);
+        rst_n = 1'b1;
+      end else begin
+        stream_stop = 0;
+        streamed    = 0;
+        fork
+          begin
+            while (!stream_stop) begin
+              send_unsupported();
+              streamed++;
+            end
+            repeat (60)
+              drive_symbol(0, 300, 300, 0, 0);
+          end
+          begin
+            wait_cycles(6);
+            reg_write(ADDR_SNAPSHOT, 32'h1);
+            repeat (delay)
+              @(posedge clk);
+            #(period_ns * 0.3 * 1ns);
+            stream_stop = 1;
+            rst_n       = 1'b0;
+            #(((delay % 2 == 1) ? 9.0 : 1.0) * 1ns);
+            rst_n = 1'b1;
+          end
+        join
+      end
+
+      wait_status(2, 0, 100);
+      wait_status(0, 1, 100);
+      read_counters();
+      step    = longint'(snapshot[3]) - base[3];
+      cleared = (snapshot[0] === '0 && snapshot[1] === '0 && snapshot[2] === '0
+                 && snapshot[3] === '0 && snapshot[4] === '0);
+      held    = (longint'(snapshot[0]) == base[0] && longint'(snapshot[1]) == base[1]
+                 && longint'(snapshot[2]) == base[2] && step >= 0 && step <= streamed
+                 && longint'(snapshot[4]) - base[4] == step);
+      if (delay < 0 && !cleared)
+        fail($sformatf("resets: snapshot asked for in core reset reads %0d %0d %0d %0d %0d, expected zeros",
+                       snapshot[0], snapshot[1], snapshot[2], snapshot[3], snapshot[4]));
+      else if (!cleared && !held)
+        fail($sformatf("resets: core reset %0d cycles after SNAPSHOT: counters %0d %0d %0d %0d %0d, before it %0d %0d %0d %0d+ %0d+",
+                       delay, snapshot[0], snapshot[1], snapshot[2], snapshot[3], snapshot[4],
+                       base[0], base[1], base[2], base[3], base[4]));
+      if (held && !cleared)
+        held_delays.push_back(delay);
+    end
+    if (held_delays.size() > 0)
+      $display("resets: snapshot held the counters from before the core reset for resets %0d to %0d cycles after the write",
+               held_delays[0], held_delays[$]);
+    else
+      $display("resets: snapshot read cleared counters for every core reset");
+  endtask
+
+  // The bus reset at points across three pipelined writes and the transfers
+  // that carry them. A frame started in the bus reset runs with a register
+  // state that one transfer can have carried whole: the old one, or the one
+  // after the first, second or third write.
+  task automatic bus_reset_in_transfer();
+    logic [31:0] clip_first;
+    logic [31:0] gain_last;
+    logic [31:0] clip_last;
+    int          first;
+
+    clip_first = {CLIP_RESET[31:28], 4'd5, CLIP_RESET[23:0]};
+    gain_last  = 32'h0000_7040;
+    clip_last  = {CLIP_RESET[31:28], 4'd9, CLIP_RESET[23:0]};
+
+    for (int delay = 0; delay <= 6; delay += 3) begin
+      wait_config_settled();
+      alternative_gains = '{core_gain, core_gain, gain_last, gain_last};
+      alternative_clips = '{core_clip, clip_first, clip_first, clip_last};
+      first = bus_post(1, ADDR_CLIP, clip_first);
+      void'(bus_post(1, ADDR_GAIN, gain_last));
+      void'(bus_post(1, ADDR_CLIP, clip_last));
+      bus_wait(first);
+      wait_hclk(delay);
+      #(0.7ns);
+      hresetn = 1'b0;
+
+      wait_hclk(40 - delay);
+      alternatives_armed = 1;
+      sending            = 1;
+      fork
+        begin
+          send_level(CODE_256APSK, 0.0);
+          sending = 0;
+        end
+      join_none
+      wait_hclk(4);
+      #(1.3ns);
+      hresetn = 1'b1;
+      while (sending)
+        @(posedge clk);
+      wait_alternatives();
+    end
+    check_counters("resets, bus reset during a configuration transfer");
   endtask
 
   // Constellation changes with compressed outer rings and nonzero gains
@@ -1479,6 +1982,46 @@ module lipari_demap_tb;
     ring_turn[0]  = -24.0;
     send_level(CODE_32APSK, random_level());
     check_counters("tracker");
+
+    tracker_idle_cycles();
+  endtask
+
+  // The loop distance counts idle edges. Runs of 64 symbols at every spacing
+  // from 0 to 10 idle cycles, longer runs at 5, 6 and 7, and frames with a
+  // gap only after their first symbol, at and around the loop distance.
+  task automatic tracker_idle_cycles();
+    int rising [$];
+    int falling [$];
+
+    reg_write(ADDR_GAIN, 32'h0000_9080);
+    wait_config_settled();
+    gap_percent = 0;
+    reset_shape();
+    ring_scale[2] = 0.95;
+    ring_turn[2]  = 22.0;
+    ring_scale[4] = 1.04;
+    ring_turn[4]  = -18.0;
+    ring_turn[5]  = 12.0;
+
+    for (int idle = 0; idle <= 10; idle++)
+      repeat (64) begin
+        rising.push_back(idle);
+        falling.push_front(idle);
+      end
+    for (int idle = 5; idle <= 7; idle++)
+      repeat (128) begin
+        rising.push_back(idle);
+        falling.push_back(12 - idle);
+      end
+    send_spaced(CODE_256APSK, random_level(), rising);
+    send_spaced(CODE_128APSK, random_level(), falling);
+
+    // New epoch, same epoch, new epoch
+    send_spaced(CODE_256APSK, random_level(), '{5});
+    send_spaced(CODE_256APSK, random_level(), '{4});
+    send_spaced(CODE_128APSK, random_level(), '{6});
+    reset_shape();
+    check_counters("tracker, idle cycles");
   endtask
 
   // Frame rules: truncation of every kind, unsupported codes, ignored symbols
@@ -1518,6 +2061,30 @@ module lipari_demap_tb;
     send_level(CODE_128APSK, random_level());
     send_loose(9);
     check_counters("frames");
+
+    unsupported_between_frames();
+  endtask
+
+  // An unsupported code and its symbols between two 256APSK frames, with no
+  // gaps. It takes no buffer and leaves the tracker as it was, so the frame
+  // after it continues the epoch and the third frame is not dropped.
+  task automatic unsupported_between_frames();
+    ready_mode  = READY_HIGH;
+    gap_percent = 0;
+    reg_write(ADDR_GAIN, 32'h0000_6048);
+    wait_config_settled();
+    ring_scale[4] = 0.95;
+    ring_turn[4]  = 18.0;
+
+    send_level(CODE_256APSK, 0.0);
+    outlier_percent = 100;
+    send_unsupported();
+    send_loose(48);
+    outlier_percent = 0;
+    send_level(CODE_256APSK, 0.0);
+    send_level(CODE_256APSK, 0.0);
+    reset_shape();
+    check_counters("frames, unsupported code between frames");
   endtask
 
   // Register file
@@ -1661,6 +2228,38 @@ module lipari_demap_tb;
     if (value !== 32'd65613)
       fail("regs: the held snapshot changed with a core reset");
     wait_config_settled();
+
+    transfer_after_bus_reset();
+  endtask
+
+  // The transfer that follows a bus reset changes TRACK_GAIN and CLIP at
+  // once. Frames started at every clk edge from about 15 to 22 ns after the
+  // release run with the written values or the reset ones, whole.
+  task automatic transfer_after_bus_reset();
+    logic [31:0] gain_written;
+    logic [31:0] clip_written;
+
+    gain_written = 32'h0000_5A3C;
+    clip_written = {CLIP_RESET[31:28], 4'd4, CLIP_RESET[23:0]};
+    for (int lead = 15; lead <= 22; lead++) begin
+      reg_write(ADDR_GAIN, gain_written);
+      reg_write(ADDR_CLIP, clip_written);
+      wait_config_settled();
+      alternative_gains = '{core_gain};
+      alternative_clips = '{core_clip};
+
+      @(posedge hclk);
+      #(0.7ns);
+      hresetn = 1'b0;
+      wait_hclk(3);
+      #(1.3ns);
+      hresetn = 1'b1;
+      #((lead - 1) * 1ns);
+      alternatives_armed = 1;
+      send_level(CODE_256APSK, 0.0);
+      wait_alternatives();
+    end
+    check_counters("regs, frames across the transfer after a bus reset");
   endtask
 
   // NOISE of zero, clip levels from 1 to 15, gains at both ends, and
@@ -1732,6 +2331,38 @@ module lipari_demap_tb;
       endcase
     end
     check_counters("mix");
+
+    frame_boundaries();
+  endtask
+
+  // Back-to-back frames of other clip levels and sizes, the first behind a
+  // frame of one symbol, then CLIP writes just ahead of a sym_sof. Such a
+  // frame runs with the old value or the new one.
+  task automatic frame_boundaries();
+    logic [31:0] word;
+    int          level;
+
+    gap_percent     = 0;
+    outlier_percent = 0;
+    spread_clips();
+    send_level(CODE_64APSK, random_level(), 1);
+    send_level(CODE_256APSK, random_level());
+    send_level(CODE_128APSK, random_level());
+
+    for (int lead = 1; lead <= 9; lead += 8) begin
+      wait_config_settled();
+      alternative_gains = '{core_gain};
+      alternative_clips = '{core_clip};
+      word  = clip_register;
+      level = int'(word[27:24]) % 15 + 1;
+      word[27:24] = 4'(level);
+      reg_write(ADDR_CLIP, word);
+      wait_cycles(lead);
+      alternatives_armed = 1;
+      send_level(CODE_256APSK, random_level());
+      wait_alternatives();
+    end
+    check_counters("mix, frame boundaries");
   endtask
 
   // ==========================================================================
