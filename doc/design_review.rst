@@ -6,11 +6,10 @@
 Design review findings
 =========================
 
-The plan was reviewed against the statement of work by reviewers who had no
-part in it. They worked concrete cases through it and reported only faults
-they could show. Each finding is listed below with its failing case, the fix
-now in the specification, and the testbench run that covers it (runs are
-named by their ``+test=`` argument in ``design.json``).
+The plan was reviewed twice against the statement of work, by working
+concrete cases through it. Each finding is listed below with its failing
+case, the fix now in the specification, and the testbench run that covers it
+(runs are named by their ``+test=`` argument in ``design.json``).
 
 .. list-table::
    :header-rows: 1
@@ -57,9 +56,57 @@ named by their ``+test=`` argument in ``design.json``).
      - The merged words are built into the write queue in the cycle of the last symbol.
      - ``apsk128``, ``workload``
 
-The reviewers also recomputed the outline (about 355 x 222 um at 54.8%
+The first review also recomputed the outline (about 355 x 222 um at 54.8%
 utilization), the pin counts on each edge, the SRAM read path (0.6 to 0.8 ns
 from the farthest bank), the tracker loop (4 to 6 cycles), SRAM hold at the
 fast corner, the clock insertion estimate (300 to 330 ps, close to the
 350 ps limit with the root on the north edge) and the window rule, and found
 them sound. A 1.0 ns stage leaves about 800 ps for logic with LVT scan flops.
+
+Second review
+=============
+
+The second review found the five cases below in the plan. Each was checked
+against the design as built with a directed test. Four were already handled
+by the specification and the RTL, and one was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 12 32 26 16
+
+   * - ID
+     - Severity
+     - Outcome
+     - Failing case in the plan
+     - Design as built
+     - Covered by
+   * - DR-8
+     - high
+     - fixed
+     - A core reset shorter than an hclk period can pass unseen by the register side, so no transfer follows and the core keeps its reset configuration. A sym_sof just after the release starts a frame before any transfer has arrived.
+     - The core sets a flag in reset that only a captured transfer clears, and the register side sends while it sees the flag. The core ignores symbols until the capture, which comes within 24 clk cycles of the release.
+     - ``resets``
+   * - DR-9
+     - high
+     - already handled
+     - The first AHB-Lite address phase after hresetn rises is lost when another slave drives hready high, because the address-phase registers are held in reset.
+     - The data-phase registers have no reset and load whenever hready is high. An address phase at the first two edges after the release is held with wait states.
+     - ``resets``, ``regs``
+   * - DR-10
+     - medium
+     - already handled
+     - The outcome of a frame with an unsupported MODCOD (buffer, output, tracker, counters) is not defined.
+     - No frame is opened, so the code takes no buffer, gives no output and does not touch the tracker. FRAMES_UNSUPPORTED and SYMBOLS_IGNORED count it, and symbols are ignored until the next sym_sof.
+     - ``frames``
+   * - DR-11
+     - high
+     - already handled
+     - A core reset between the capture of a counter snapshot and its copy in hclk clears the source value while hclk samples it, so a read is torn.
+     - Both crossings hold their data in source-side registers without reset, loaded only when a transfer starts, so no minimum reset width is needed. The counters and the snapshot capture also take the core reset from one register, so that its asynchronous assertion reaches all of their bits at the same edge.
+     - ``resets``
+   * - DR-12
+     - medium
+     - already handled
+     - The tracker's update delay is given only as at most 7 cycles, so the LLRs depend on gaps in sym_valid, and registered ring midpoints can make the loop longer.
+     - The loop distance is exactly 6 clock edges, idle edges counted, and the ring thresholds are formed inside it (section 3.3 of the block specification).
+     - ``tracker``

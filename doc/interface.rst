@@ -176,7 +176,7 @@ while a snapshot is busy is ignored. A read during a snapshot returns the
 previous snapshot. Counter registers read zero while STATUS.CORE_READY is low,
 and after a bus reset until the first snapshot has completed.
 A snapshot requested while the core is in reset completes after the core
-leaves reset. The snapshot held on the ``hclk`` side has no reset, so a core
+leaves reset, with every counter at zero. The snapshot held on the ``hclk`` side has no reset, so a core
 reset during a snapshot never tears a read.
 
 6. Resets
