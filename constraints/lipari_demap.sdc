@@ -122,6 +122,12 @@ if {$sdc_mode eq "func"} {
     set_max_delay 4000 -ignore_clock_latency -from [get_ports hresetn]
     # hresetn: no hold check into the synchronizer's first stage
     set_false_path -hold -from [get_ports hresetn]
+} else {
+    # rst_n: the bypass also carries it to the hclk synchronizer of the
+    # core's reset state. No held word follows that flag, and only shifting
+    # runs in this mode, so one shift period bounds it in place of the
+    # functional crossing bound below.
+    set_max_delay $clk_period -from [get_ports rst_n] -to [get_clocks hclk]
 }
 
 # ============================================================================
