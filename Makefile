@@ -256,12 +256,13 @@ xcheck:
 
 # make signoff builds every result from the sources, runs the sign-off
 # command over all its checks, then the project's own checks, each with its
-# log in SIGNOFF_DIR. Every step runs even after a failure, and the summary
+# log in SIGNOFF_DIR. SIGNOFF_FLAGS=--record writes runs/signoff.csv. Every step runs even after a failure, and the summary
 # counts them. SIGNOFF FAIL and SIGNOFF OPEN both fail the first step, since
 # only SIGNOFF PASS is signed off.
 SIGNOFF_DIR    ?= build/signoff_run
 SIGNOFF_CONFIG ?= signoff/lipari_demap.toml
-SIGNOFF_STEPS  := signoff clock cells floorplan xcheck scan
+SIGNOFF_STEPS  := signoff clock cells floorplan xcheck scan views
+SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff $(SIGNOFF_STEPS:%=signoff-%)
 
@@ -280,7 +281,7 @@ signoff: layout
 	    $(SIGNOFF_DIR)/summary.txt
 
 signoff-signoff:
-	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/lipari_demap -j $(THREADS) > $(SIGNOFF_DIR)/lipari_demap.log 2>&1; \
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lipari_demap -j $(THREADS) > $(SIGNOFF_DIR)/lipari_demap.log 2>&1; \
 	tail -40 $(SIGNOFF_DIR)/lipari_demap.log; \
 	grep -Eq '^SIGNOFF PASS ' $(SIGNOFF_DIR)/lipari_demap.log
 
@@ -293,6 +294,10 @@ signoff-cells:
 
 signoff-floorplan:
 	@python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --config flow/config.tcl | tee $(SIGNOFF_DIR)/floorplan.log; exit $${PIPESTATUS[0]}
+
+signoff-views:
+	@$(MAKE) --no-print-directory views > $(SIGNOFF_DIR)/views.log 2>&1; status=$$?; \
+	tail -12 $(SIGNOFF_DIR)/views.log; [ $$status -eq 0 ]
 
 signoff-xcheck:
 	@$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(SIGNOFF_DIR)/xcheck
