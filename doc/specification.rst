@@ -427,4 +427,8 @@ Utilization        54.1% (cells, taps, macros)
 =================  ===============================  ==============
 
 Later changes to the RTL need a reason from a report, a review or a failing
-test.
+test. One such change followed the second design review (DR-8 and DR-11 of
+the review table) at commit ``5e1f0aa``: the core ignores symbols until it
+holds the configuration after a core reset, and the counters and the
+snapshot capture take the core reset from one register. It added one
+register and left the outline as it was.
