@@ -115,8 +115,8 @@ for {set index 0} {$index < [llength $macros]} {incr index} {
 
 # Movable cells are not legal until detailed placement, so only faults that
 # name a macro, tap or endcap count here. Those of movable cells are told. A
-# fixed cell that a movable cell overlaps is named alone in an overlap fault,
-# so such a fault is also left to detailed placement.
+# tap or endcap that a movable cell overlaps is named alone in an overlap
+# fault, so such a fault is also left to detailed placement.
 set placement_file $report_dir/5_global_placement.json
 file delete $placement_file
 if {![catch {check_placement -report_file_name $placement_file} message]} {
@@ -139,7 +139,7 @@ if {![catch {check_placement -report_file_name $placement_file} message]} {
             incr listed
             set instance [$block findInst $name]
             set intruder ""
-            if {$instance ne "NULL" && [$instance isFixed]} {
+            if {$instance ne "NULL" && [$instance isFixed] && ![[$instance getMaster] isBlock]} {
                 set fixed_box [$instance getBBox]
                 foreach other [$block getInsts] {
                     if {[$other isFixed] || ![$other isPlaced]} {

@@ -122,6 +122,9 @@ onto bank 0.
     Error: check_global.tcl, 214 22 checks failed on the global placement, see build/ci_checks/macro_overlap/reports/5_global_checks.rpt
 
 Exit code 2. The endcaps named are those of the rows under the moved bank.
+The same fault gave the same failures at commit ``f438e40``, after the guard
+learned to leave to detailed placement an overlap in which an unlegalized
+movable cell lies over a tap or endcap.
 
 Supply pin on no net
 ~~~~~~~~~~~~~~~~~~~~
