@@ -261,7 +261,7 @@ xcheck:
 # only SIGNOFF PASS is signed off.
 SIGNOFF_DIR    ?= build/signoff_run
 SIGNOFF_CONFIG ?= signoff/lipari_demap.toml
-SIGNOFF_STEPS  := signoff clock cells floorplan xcheck scan views
+SIGNOFF_STEPS  := signoff clock cells floorplan xcheck scan views eco-signoff eco-check
 SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff $(SIGNOFF_STEPS:%=signoff-%)
@@ -295,6 +295,17 @@ signoff-cells:
 signoff-floorplan:
 	@python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --config flow/config.tcl | tee $(SIGNOFF_DIR)/floorplan.log; exit $${PIPESTATUS[0]}
 
+# The ECO revision, built on the routed base, with its own configuration
+signoff-eco-signoff:
+	@$(MAKE) --no-print-directory eco > $(SIGNOFF_DIR)/eco_build.log 2>&1 || { tail -20 $(SIGNOFF_DIR)/eco_build.log; exit 1; }
+	@signoff run signoff/lipari_demap_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lipari_demap_eco -j $(THREADS) \
+	    > $(SIGNOFF_DIR)/lipari_demap_eco.log 2>&1; \
+	tail -40 $(SIGNOFF_DIR)/lipari_demap_eco.log; \
+	grep -Eq '^SIGNOFF PASS ' $(SIGNOFF_DIR)/lipari_demap_eco.log
+
+signoff-eco-check:
+	@$(MAKE) --no-print-directory eco-check ECO_CHECK_DIR=$(SIGNOFF_DIR)/eco_checks
+
 signoff-views:
 	@$(MAKE) --no-print-directory views > $(SIGNOFF_DIR)/views.log 2>&1; status=$$?; \
 	tail -12 $(SIGNOFF_DIR)/views.log; [ $$status -eq 0 ]
@@ -316,3 +327,5 @@ signoff-scan:
 picture: $(FLOW_DIR)/final.def
 	IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_PNG=runs/layout.png IMAGE_RESOLUTION=0.6 \
 	$(VIEW_RUN) flow/image.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+include flow/eco.mk

@@ -3,9 +3,15 @@
 # ============================================================================
 
 # Run from the project's root in the layout tool. FLOW_DIR names the flow's
-# folder; the design is its 10_final.odb timed with final.spef.
+# folder; the design is its 10_final.odb timed with final.spef. SDC_DIR, if
+# set, holds the func.sdc and shift.sdc that replace the base's (eco for the
+# ECO revision).
 source flow/load.tcl
 source flow/corners.tcl
+if {[info exists ::env(SDC_DIR)]} {
+    set sdc_file  $::env(SDC_DIR)/func.sdc
+    set shift_sdc $::env(SDC_DIR)/shift.sdc
+}
 
 # The specification's limits, in ps
 set insertion_limit 350.0

@@ -63,6 +63,36 @@ def lef_sizes(paths):
 # DEF
 # ============================================================================
 
+def parse_pins(section, scale):
+    pins = {}
+    for entry in section.split(";\n"):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        if name and place:
+            pins[name.group(1).replace("\\", "")] = {
+                "layer": layer.group(1) if layer else None,
+                "at": (int(place.group(2)) / scale, int(place.group(3)) / scale),
+            }
+    return pins
+
+
+def read_pins(path):
+    """Pins alone, without reading the whole DEF into memory."""
+    scale, lines, inside = None, [], False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = int(line.split()[3])
+            elif line.startswith("PINS "):
+                inside = True
+            elif line.startswith("END PINS"):
+                break
+            elif inside:
+                lines.append(line)
+    return parse_pins("".join(lines), scale)
+
+
 def read_def(path):
     text = open(path).read()
     design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
@@ -91,17 +121,7 @@ def read_def(path):
     design["components"] = components
 
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
-    pins = {}
-    for entry in section.split(";\n"):
-        name = re.match(r"\s*-\s+(\S+)", entry)
-        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
-        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
-        if name and place:
-            pins[name.group(1).replace("\\", "")] = {
-                "layer": layer.group(1) if layer else None,
-                "at": (int(place.group(2)) / scale, int(place.group(3)) / scale),
-            }
-    design["pins"] = pins
+    design["pins"] = parse_pins(section, scale)
 
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
     nets = {}
@@ -183,15 +203,33 @@ def check_keepouts(design, settings, sizes):
                 break
 
 
-def check_pins(design, settings, band_left, core, sizes):
+def pin_channels(settings, band_left, sizes):
+    """Pin channels between facing macros, widened by the halo on each side."""
+    width = sizes[settings["macro_master"]][0]
+    channel = float(settings["pin_channel"])
+    halo = float(settings["macro_halo"])
+    pair = 2 * width + channel
+    return [(band_left + pair * number + width - halo, band_left + pair * number + width + channel + halo)
+            for number in range(int(settings["banks_per_band"]) // 2)]
+
+
+def check_pins(design, settings, band_left, core, sizes, layout, reference=None):
     height = sizes[settings["macro_master"]][1]
     middle = (core[1] + height, core[3] - height)
+    die = design["die"]
+    if layout == "eco":
+        llr_group = (r"llr_", "south", ((die[0] + die[2]) / 2, die[2]))
+    else:
+        llr_group = (r"llr_", "east", (middle[0], (middle[0] + middle[1]) / 2))
     groups = [
         (r"sym_", "west", None),
-        (r"llr_", "east", (middle[0], (middle[0] + middle[1]) / 2)),
+        llr_group,
         (r"h|scan_", "north", (core[0], band_left)),
         (r"clk$|rst_n$", "north", (band_left - 10.0, band_left + 10.0)),
     ]
+    # In the ECO the LLR pins lie under the south band, where a pin in a
+    # channel would take the tracks into the macros' pins.
+    channels = pin_channels(settings, band_left, sizes) if layout == "eco" else []
     for name, pin in design["pins"].items():
         if name in ("VDD", "VSS"):
             continue
@@ -202,9 +240,18 @@ def check_pins(design, settings, band_left, core, sizes):
                 if check(side == edge, f"pin {name} on the {side} edge, expected {edge}") and span:
                     check(span[0] - 1e-6 <= along <= span[1] + 1e-6,
                           f"pin {name} at {along:.2f} um along the {edge} edge, outside {span[0]:.2f}-{span[1]:.2f}")
+                if pattern == "llr_":
+                    for left, right in channels:
+                        check(not left < pin["at"][0] < right,
+                              f"pin {name} at x {pin['at'][0]:.2f} um, in the pin channel {left:.2f}-{right:.2f}")
                 break
         else:
             check(False, f"pin {name} belongs to no pin group")
+        if reference is not None and not re.match(r"llr_", name):
+            before = reference.get(name)
+            check(before is not None and before["at"] == pin["at"] and before["layer"] == pin["layer"],
+                  f"pin {name} at {pin['at']} on {pin['layer']}, the base has it "
+                  + (f"at {before['at']} on {before['layer']}" if before else "nowhere"))
         if pin["layer"] in LAYER_ORDER:
             check(LAYER_ORDER.index(pin["layer"]) <= LAYER_ORDER.index(settings["top_layer"]),
                   f"pin {name} on {pin['layer']}, above {settings['top_layer']}")
@@ -315,6 +362,9 @@ def main():
     parser.add_argument("def_file", nargs="?", default="build/flow/6_placed.def")
     parser.add_argument("--config", default="flow/config.tcl")
     parser.add_argument("--limits", default="signoff/lipari_demap.limits.toml")
+    parser.add_argument("--pins", choices=("base", "eco"), default="base",
+                        help="pin sides of the base, or of the ECO with the LLR bus on the south edge")
+    parser.add_argument("--base-def", help="with --pins eco: every pin but the LLR bus stays where this DEF has it")
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config)
@@ -330,7 +380,8 @@ def main():
 
     band_left = check_macros(design, settings, sizes, core)
     check_keepouts(design, settings, sizes)
-    check_pins(design, settings, band_left, core, sizes)
+    reference = read_pins(arguments.base_def) if arguments.base_def else None
+    check_pins(design, settings, band_left, core, sizes, arguments.pins, reference)
     utilization = check_utilization(design, settings, sizes, core)
     chains, flops = check_chains(design, settings)
     check_layers(settings, limits)
