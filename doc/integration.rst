@@ -72,7 +72,11 @@ only output is inverted, so the chains invert from flop to flop.
 The chip's final floorplan moves the LDPC decoder below the block. The
 routed base revision keeps the ``llr_`` pins on the east edge with the
 budgets of the interface specification. The ECO revision
-``lipari_demap_eco`` moves the ``llr_`` pins to the east half of the south
-edge, tightens their output delay to 550 ps and the symbol input delay to
-500 ps, and leaves the clock tree, SRAM placement, flop count and power grid
-as they are.
+``lipari_demap_eco`` (``make eco``) moves the 132 ``llr_`` pins to M5 on the
+east half of the south edge, at x = 328.09 to 355.40 um, tightens their
+output delay to 550 ps and the symbol input delay to 500 ps, and leaves the
+clock tree, SRAM placement, flop count and power grid as they are. Its
+netlist differs from the base's by four hold buffers and three resized port
+buffers (``runs/eco.rst``). ``make eco`` writes its GDS, DEF, netlist and
+SPEF to ``build/eco``. ``make views`` builds the abstract and timing models
+of the base only, and those of the ECO revision are not built yet.

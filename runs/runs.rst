@@ -17,4 +17,7 @@ T1      (early)    detailed placement      -88.6     -3.83      -         -     
 T2      (early)    detailed placement      -76.8     -3.15      -         -          -      8,140       trial_placement.rst
 T3      ad6ea24    detailed placement      -18.3     -0.11      -         -          -      7,111       trial_placement.rst
 S1      dfff643    sign-off (GDS)          +34.7     0.00       +8.0      2 tracks   0      8,500       full_pass.rst
+S2a     ae78119    sign-off (GDS)          +29.7     0.00       +11.4     -          0      8,520       review_pass.rst
+S2      f438e40    sign-off, stopped       -         -          -         -          -      8,520       review_pass.rst
+E1      6c5432a    ECO sign-off (GDS)      +23.9     0.00       +11.4     -          0      8,520       eco.rst
 ======  =========  ======================  ========  =========  ========  =========  =====  ==========  ===========================
