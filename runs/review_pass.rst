@@ -73,3 +73,47 @@ and was then stopped by the kernel's out-of-memory killer at 2,604 s, at
 it. It gave no verdict and recorded nothing. The project's own checks of
 ``make signoff`` passed in that run. Sign-off runs are since run one at a
 time.
+
+Run S3
+------
+
+Run S3 is ``make signoff SIGNOFF_FLAGS=--record`` with the base's steps at
+commit ``942832f``, alone on the machine but for a CI run in a separate
+clone. The layout was up to date, so it went straight to the sign-off run,
+which ended in SIGNOFF PASS with 28 checks passed, ``record`` writing
+``runs/signoff.csv`` and five checks not applicable. The own checks passed
+in the same run.
+
+::
+
+   PASS  slack        45 of 45 items passed, 2068 s
+   PASS  mutants      2 of 2 items passed, 3385 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lipari_demap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff PASS 3501
+   clock PASS 16
+   cells PASS 1
+   floorplan PASS 24
+   xcheck PASS 1
+   scan PASS 179
+   views PASS 19
+
+=====================================  ============  ============
+Figure                                 S1            S3
+=====================================  ============  ============
+Setup, func at SS                      +34.7 ps      +29.7 ps
+Setup, shift at SS                     +39.4 ps      +720.9 ps
+Hold, worst (FF)                       +8.0 ps       +11.4 ps
+Clock latency (sign-off)               210 ps        222 ps
+Insertion at SS (own check)            240.4 ps      255.9 ps
+Skew at SS (own check)                 24.9 ps       25.8 ps
+IR drop                                0.88%         1.12%
+SLVT share                             10.6%         9.4%
+Placed cells                           60,653        60,602
+Power, workload                        125.3 mW      125.0 mW
+Mutants, all and control               28/30, 16/20  29/30, 18/20
+=====================================  ============  ============
+
+The shift setup figure rose because the worst shift path of S1 ran from
+``rst_n`` into the core under the 1 ns crossing bound, which no longer
+applies to that reset in shift.

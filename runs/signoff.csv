@@ -1,4 +1,22 @@
 name,figure,value
+lipari_demap,bench_cycles,51727
+lipari_demap,bench_drain_cycles,2700
+lipari_demap,bench_drain_cycles_128apsk,2700
+lipari_demap,bench_last_symbol_to_first_beat,38
+lipari_demap,bench_symbols_per_cycle,1
+lipari_demap,cell_area_um2,8519.62
+lipari_demap,core_area_um2,78655.9
+lipari_demap,die_area_um2,81165.8
+lipari_demap,excepted_endpoints,853
+lipari_demap,exceptions,10
+lipari_demap,hold_slack_ns,0.011428
+lipari_demap,max_delays_ns,15
+lipari_demap,period_ns,1
+lipari_demap,power_mw,124.974
+lipari_demap,setup_slack_ns,0.029692
+lipari_demap,synth_cells,52141
+lipari_demap,timed_endpoints,40968
+lipari_demap,wire_length_um,667115
 lipari_demap_eco,bench_cycles,51727
 lipari_demap_eco,bench_drain_cycles,2700
 lipari_demap_eco,bench_drain_cycles_128apsk,2700
