@@ -88,3 +88,6 @@ FOUR_STATE_RUN = poppy sim --seed 1 -f
 
 # Own check in the layout tool: script, run from the project's root
 LAYOUT_CHECK_RUN = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+
+# ECO: the repair of the moved paths uses options of the layout tool's own
+ECO_REPAIR_HOOK := tools/eco_repair.tcl
