@@ -15,7 +15,7 @@ ECO_DIR     ?= build/eco
 ECO_STAMPS  := $(ECO_DIR)/stamps
 ECO_LOGS    := $(ECO_DIR)/logs
 ECO_BASE    := $(FLOW_DIR)/10_final.odb
-ECO_COMMON  := flow/eco_load.tcl flow/corners.tcl eco/func.sdc eco/shift.sdc $(FLOW_COMMON)
+ECO_COMMON  := flow/eco_load.tcl flow/corners.tcl eco/func.sdc eco/shift.sdc $(ECO_REPAIR_HOOK) $(FLOW_COMMON)
 
 .PHONY: eco eco-grt eco-route eco-final
 eco:       $(ECO_DIR)/final.gds
@@ -65,7 +65,7 @@ define eco_layout
 	@mkdir -p $(ECO_LOGS)
 	@echo "$(1) -> $@"
 	@start=$$(date +%s); \
-	ECO_DIR=$(ECO_DIR) BASE_DIR=$(FLOW_DIR) $(LAYOUT_RUN) flow/$(1).tcl > $(ECO_LOGS)/$(2).log 2>&1 \
+	ECO_DIR=$(ECO_DIR) BASE_DIR=$(FLOW_DIR) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) $(LAYOUT_RUN) flow/$(1).tcl > $(ECO_LOGS)/$(2).log 2>&1 \
 	    || { tail -30 $(ECO_LOGS)/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/runtime.txt
 endef

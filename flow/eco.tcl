@@ -181,13 +181,11 @@ port_paths eco_moved
 # ============================================================================
 
 # Only sizes and buffers: no pin swaps or new logic, no removed cells, no
-# moves of cells that stay, and the clock tree as it is.
-set_opt_config -keep_logic 1
+# moves of cells that stay, and the clock tree as it is. The repair commands
+# take options of the layout tool's own, so they stand in its hook.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves -skip_buffer_removal \
-    -skip_gate_cloning -skip_last_gasp
-repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+source $::env(ECO_REPAIR_HOOK)
 
 # Cells that kept their size stay where they are.
 set held {}
