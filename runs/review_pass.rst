@@ -117,3 +117,9 @@ Mutants, all and control               28/30, 16/20  29/30, 18/20
 The shift setup figure rose because the worst shift path of S1 ran from
 ``rst_n`` into the core under the 1 ns crossing bound, which no longer
 applies to that reset in shift.
+
+After S3, the change to ``tools/tools.mk`` for the ECO's repair hook made
+every stage run again from synthesis at commit ``163a1f6``. The new
+``final.def`` was byte-identical to the one that S3 signed off, and so was
+the ECO revision's DEF to the one of run E1. The GDS files were merged
+again from those DEFs.
