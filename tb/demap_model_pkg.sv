@@ -203,6 +203,16 @@ package demap_model_pkg;
     demap_frame completed [$];
     int         next_number;
 
+    // Last symbol of a supported frame: its LLRs by bit, its nearest
+    // candidate's label and its candidate set
+    int symbol_llr [8];
+    int symbol_nearest;
+    int symbol_label [CANDIDATES];
+    bit symbol_valid [CANDIDATES];
+
+    // Skips candidates and LLRs, for long runs that only watch the rings
+    bit tracker_only;
+
     // Counters
     longint frames_truncated;
     longint frames_unsupported;
@@ -217,6 +227,7 @@ package demap_model_pkg;
     int pair_lower [8];
 
     function new();
+      tracker_only = 0;
       for (int k = 0; k < 256; k++)
         sine[k] = int'(4096.0 * $sin(3.14159265358979323846 * real'(8 * k + 4) / 4096.0));
       for (int c = 0; c < 8; c++) begin
@@ -455,6 +466,7 @@ package demap_model_pkg;
       constellation = int'(open_frame.entry.constellation);
       rings         = ring_total[constellation];
       bits          = int'(open_frame.entry.bits);
+      lower         = pair_lower[constellation];
 
       polar(sample_i, sample_q, amplitude, theta);
       land_updates(cycle);
@@ -467,71 +479,76 @@ package demap_model_pkg;
           decided++;
       centre = nearest_index(constellation, decided, theta);
 
-      // Candidates. A close pair counts as one level: below it, its far ring
-      // takes the last SIDE_SLOTS of the decided ring's slots, and above it,
-      // the slots of the missing ring above.
-      lower      = pair_lower[constellation];
-      pair_below = lower >= 0 && decided == lower - 1;
-      pair_above = lower >= 0 && decided == lower + 2;
-      for (int c = 0; c < CANDIDATES; c++) begin
-        int group;
-        int s;
-        if (c < CENTRE_SLOTS) begin
-          group = (pair_below && c >= CENTRE_SLOTS - SIDE_SLOTS) ? 3 : 0;
-          s     = (group == 3) ? c - (CENTRE_SLOTS - SIDE_SLOTS) : c;
-        end else if (c < CENTRE_SLOTS + SIDE_SLOTS) begin
-          group = 1;
-          s     = c - CENTRE_SLOTS;
-        end else begin
-          group = pair_above ? 3 : 2;
-          s     = c - CENTRE_SLOTS - SIDE_SLOTS;
-        end
-        case (group)
-          0:       ring = decided;
-          1:       ring = decided - 1;
-          2:       ring = decided + 1;
-          default: ring = pair_below ? decided + 2 : decided - 2;
-        endcase
-        offset   = (s % 2 == 1) ? (s + 1) / 2 : -(s / 2);
-        valid[c] = 0;
-        label[c] = 0;
-        cost[c]  = 0;
-        if (ring >= 0 && ring < rings) begin
-          count = ring_size[constellation][ring];
-          if (s < count) begin
-            nearest  = nearest_index(constellation, ring, theta);
-            index    = int'(modulo(nearest + offset, count));
-            valid[c] = 1;
-            label[c] = label_table[constellation][ring][index];
-            cost[c]  = distance(amplitude, theta, ring, phase_table[constellation][ring][index]);
+      if (!tracker_only) begin
+        // Candidates. A close pair counts as one level: below it, its far ring
+        // takes the last SIDE_SLOTS of the decided ring's slots, and above it,
+        // the slots of the missing ring above.
+        pair_below = lower >= 0 && decided == lower - 1;
+        pair_above = lower >= 0 && decided == lower + 2;
+        for (int c = 0; c < CANDIDATES; c++) begin
+          int group;
+          int s;
+          if (c < CENTRE_SLOTS) begin
+            group = (pair_below && c >= CENTRE_SLOTS - SIDE_SLOTS) ? 3 : 0;
+            s     = (group == 3) ? c - (CENTRE_SLOTS - SIDE_SLOTS) : c;
+          end else if (c < CENTRE_SLOTS + SIDE_SLOTS) begin
+            group = 1;
+            s     = c - CENTRE_SLOTS;
+          end else begin
+            group = pair_above ? 3 : 2;
+            s     = c - CENTRE_SLOTS - SIDE_SLOTS;
+          end
+          case (group)
+            0:       ring = decided;
+            1:       ring = decided - 1;
+            2:       ring = decided + 1;
+            default: ring = pair_below ? decided + 2 : decided - 2;
+          endcase
+          offset   = (s % 2 == 1) ? (s + 1) / 2 : -(s / 2);
+          valid[c] = 0;
+          label[c] = 0;
+          cost[c]  = 0;
+          if (ring >= 0 && ring < rings) begin
+            count = ring_size[constellation][ring];
+            if (s < count) begin
+              nearest  = nearest_index(constellation, ring, theta);
+              index    = int'(modulo(nearest + offset, count));
+              valid[c] = 1;
+              label[c] = label_table[constellation][ring][index];
+              cost[c]  = distance(amplitude, theta, ring, phase_table[constellation][ring][index]);
+            end
           end
         end
-      end
 
-      // Minima, window and clipping
-      best = -1;
-      for (int c = 0; c < CANDIDATES; c++)
-        if (valid[c] && (best < 0 || cost[c] < cost[best]))
-          best = c;
-
-      if (open_frame.noise == 0)
-        threshold = DISTANCE_MAX;
-      else
-        threshold = (longint'(open_frame.clip) << 14) / open_frame.noise;
-
-      for (int b = 0; b < bits; b++) begin
-        own         = (label[best] >> (bits - 1 - b)) & 1;
-        nearest_gap = -1;
+        // Minima, window and clipping
+        best = -1;
         for (int c = 0; c < CANDIDATES; c++)
-          if (valid[c] && cost[c] - cost[best] <= threshold && ((label[c] >> (bits - 1 - b)) & 1) != own)
-            if (nearest_gap < 0 || cost[c] - cost[best] < nearest_gap)
-              nearest_gap = cost[c] - cost[best];
-        if (nearest_gap < 0)
-          magnitude = open_frame.clip;
+          if (valid[c] && (best < 0 || cost[c] < cost[best]))
+            best = c;
+
+        if (open_frame.noise == 0)
+          threshold = DISTANCE_MAX;
         else
-          magnitude = min2(open_frame.clip, (nearest_gap * open_frame.noise + 8192) >>> 14);
-        position = llr_position(open_frame.entry, open_frame.captured, b);
-        open_frame.llr[position] = byte'((own != 0) ? -magnitude : magnitude);
+          threshold = (longint'(open_frame.clip) << 14) / open_frame.noise;
+
+        for (int b = 0; b < bits; b++) begin
+          own         = (label[best] >> (bits - 1 - b)) & 1;
+          nearest_gap = -1;
+          for (int c = 0; c < CANDIDATES; c++)
+            if (valid[c] && cost[c] - cost[best] <= threshold && ((label[c] >> (bits - 1 - b)) & 1) != own)
+              if (nearest_gap < 0 || cost[c] - cost[best] < nearest_gap)
+                nearest_gap = cost[c] - cost[best];
+          if (nearest_gap < 0)
+            magnitude = open_frame.clip;
+          else
+            magnitude = min2(open_frame.clip, (nearest_gap * open_frame.noise + 8192) >>> 14);
+          position = llr_position(open_frame.entry, open_frame.captured, b);
+          open_frame.llr[position] = byte'((own != 0) ? -magnitude : magnitude);
+          symbol_llr[b]            = int'((own != 0) ? -magnitude : magnitude);
+        end
+        symbol_nearest = label[best];
+        symbol_label   = label;
+        symbol_valid   = valid;
       end
 
       // Close pair: the ring nearer in phase is decided, and both are updated

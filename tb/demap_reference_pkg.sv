@@ -247,6 +247,12 @@ package demap_reference_pkg;
     endcase
   endfunction
 
+  // Exact noise scale for a noise density n0 in input LSBs squared, the
+  // value that the header decoder codes into sym_noise
+  function automatic real noise_scale(real n0);
+    return 262144.0 / (CORDIC_GAIN * CORDIC_GAIN * n0);
+  endfunction
+
   // ==========================================================================
   // Saleh amplifier
   // ==========================================================================
@@ -333,6 +339,11 @@ package demap_reference_pkg;
       energy /= real'(points);
     endfunction
 
+    // N0 at an Es/N0, in input LSBs squared
+    function real noise_density(real esn0_db);
+      return energy / $pow(10.0, esn0_db / 10.0);
+    endfunction
+
     // Through the amplifier at backoff_db of input back-off (mean input
     // power below the input saturation power), then an AGC that returns the
     // outer ring to OUTER_AMPLITUDE and a carrier loop that removes its turn
@@ -349,31 +360,45 @@ package demap_reference_pkg;
       place();
     endfunction
 
-    // Max-log LLRs of a sample in the units of D, scaled by noise / 2^14 and
-    // clipped to +-clip
-    function void llrs(real sample_i, real sample_q, int noise, int clip, ref real llr [8]);
+    // Max-log LLRs of a sample, (d_opp^2 - d_near^2) / n0 with the squared
+    // distances and n0 in input LSBs squared, clipped to +-clip. Also the
+    // nearest label and, for each bit, the nearest label of the other value.
+    function void llrs(real sample_i, real sample_q, real n0, int clip, ref real llr [8],
+                       output int nearest, ref int opposite [8]);
       real cost;
       real zero [8];
       real one [8];
+      int  zero_label [8];
+      int  one_label [8];
+      real best;
       real value;
+      best    = 1.0e30;
+      nearest = 0;
       for (int b = 0; b < bits; b++) begin
         zero[b] = 1.0e30;
         one[b]  = 1.0e30;
       end
       for (int label = 0; label < points; label++) begin
-        cost = CORDIC_GAIN * CORDIC_GAIN / 16.0
-               * ((sample_i - x[label]) * (sample_i - x[label]) + (sample_q - y[label]) * (sample_q - y[label]));
+        cost = (sample_i - x[label]) * (sample_i - x[label]) + (sample_q - y[label]) * (sample_q - y[label]);
+        if (cost < best) begin
+          best    = cost;
+          nearest = label;
+        end
         for (int b = 0; b < bits; b++)
           if ((label >> (bits - 1 - b)) & 1) begin
-            if (cost < one[b])
-              one[b] = cost;
+            if (cost < one[b]) begin
+              one[b]       = cost;
+              one_label[b] = label;
+            end
           end else if (cost < zero[b]) begin
-            zero[b] = cost;
+            zero[b]       = cost;
+            zero_label[b] = label;
           end
       end
       for (int b = 0; b < bits; b++) begin
-        value  = (one[b] - zero[b]) * real'(noise) / 16384.0;
-        llr[b] = (value > real'(clip)) ? real'(clip) : (value < -real'(clip)) ? -real'(clip) : value;
+        value       = (one[b] - zero[b]) / n0;
+        llr[b]      = (value > real'(clip)) ? real'(clip) : (value < -real'(clip)) ? -real'(clip) : value;
+        opposite[b] = ((nearest >> (bits - 1 - b)) & 1) ? zero_label[b] : one_label[b];
       end
     endfunction
   endclass

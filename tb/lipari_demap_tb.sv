@@ -67,15 +67,39 @@ module lipari_demap_tb;
   localparam int          DROP             = 1;
   localparam int          MAY_DROP         = 2;
 
-  // Quality run bounds at each MODCOD's operating Es/N0 with the reset
-  // gains, in the order of demap_reference_pkg: share of LLRs whose sign
-  // differs from the float reference, and their mean absolute difference.
-  // Each is the figure of the block specification's section 3.7 times 1.25
-  // plus 0.1 points, and times 1.1 plus 0.05, rounded up.
-  //                                           QPSK  8PSK  8PSK  16A   16A   32A   64A   128A  256A
-  //                                           1/2   3/5   2/3   2/3   3/4   3/4   32/45 3/4   29/45
-  localparam real QUALITY_SIGNDIFF_PCT [9] = '{0.68, 0.99, 0.41, 0.76, 0.33, 0.10, 0.10, 0.10, 0.10};
-  localparam real QUALITY_MAD          [9] = '{0.30, 0.47, 0.33, 0.61, 0.45, 0.42, 1.22, 1.04, 1.85};
+  // Quality run at each MODCOD's operating Es/N0, in the order of
+  // demap_reference_pkg, against max-log in floating point with the exact N0
+  // of the point. Mean absolute LLR difference at every gain setting, and
+  // the sign share at the largest gains. Both are the reset-gain bounds of
+  // the block specification's section 3.7.
+  //                                               QPSK  8PSK  8PSK  16A   16A   32A   64A   128A  256A
+  //                                               1/2   3/5   2/3   2/3   3/4   3/4   32/45 3/4   29/45
+  localparam real QUALITY_MAD              [9] = '{0.30, 0.47, 0.33, 0.61, 0.45, 0.42, 1.22, 1.04, 1.85};
+  localparam real QUALITY_SIGN_LARGEST_PCT [9] = '{0.68, 0.99, 0.41, 0.76, 0.33, 0.10, 0.10, 0.10, 0.10};
+
+  // Sign share at gains 0, and at the reset gains over the gains 0 figure
+  localparam real QUALITY_SIGN_FROZEN_PCT    = 0.10;
+  localparam real QUALITY_SIGN_TRACKED_PCT   = 0.05;
+
+  // Scale error |ratio - 1| at the operating points and over the sweep: the
+  // relative rounding of a normalized sym_noise code, and the error of the
+  // distance arithmetic alone (at most 1.4% over the sweep with the code's
+  // rounding taken out) with a margin
+  localparam real SCALE_FORMAT               = 1.0 / 4096.0;
+  localparam real SCALE_ARITHMETIC           = 0.02;
+  localparam real SCALE_BOUND                = SCALE_FORMAT + SCALE_ARITHMETIC;
+  localparam int  SCALE_MIN_LLRS             = 1000;
+  localparam int  SWEEP_STEPS                = 5;
+  localparam int  SWEEP_SYMBOLS              = 3000;
+  localparam real SWEEP_BELOW_DB             = 2.0;
+  localparam real SWEEP_ABOVE_DB             = 6.0;
+
+  // Rings against their true values at the operating points, by gain step,
+  // in amplitude and phase LSBs: three and two times the drift allowed on
+  // noiseless points
+  localparam int  QUALITY_TRACK_FRAMES            = 10;
+  localparam real DRIFT_OPERATING_RADIUS_LSB [3]  = '{0.0, 24.0, 24.0};
+  localparam real DRIFT_OPERATING_PHASE_LSB  [3]  = '{0.0, 16.0, 16.0};
 
   // Amplifier input back-off by constellation in dB, the smallest in 0.5 dB
   // steps that leaves every ring's turn within a fifth of its point spacing
@@ -97,6 +121,8 @@ module lipari_demap_tb;
   localparam int          PART_COMPRESSED    = 1;
   localparam int          PART_LIGHT_NOISE   = 2;
   localparam int          PART_OPERATING     = 3;
+  localparam int          PART_SWEEP         = 4;
+  localparam int          PART_TRACKING      = 5;
 
   // ==========================================================================
   // Ports
@@ -2448,11 +2474,18 @@ module lipari_demap_tb;
     int     kind;
     int     rows;
     int     skip;
+    int     frames;
+    real    esn0_db;
+    real    noise_exact;
+    real    noise_sent;
     longint llrs;
     longint decided;
     longint opposite;
     longint erased;
     real    difference;
+    longint scaled;
+    real    block_sum;
+    real    reference_sum;
     real    radius_error;
     real    phase_error;
     real    turn_ratio;
@@ -2462,15 +2495,20 @@ module lipari_demap_tb;
     bit     settled;
 
     function new(int modcod_index, int step, int part_kind, int length);
-      modcod       = modcod_index;
-      gain_step    = step;
-      kind         = part_kind;
-      rows         = length;
-      gap_ratio    = 1.0e9;
-      radius_error = 0.0;
-      phase_error  = 0.0;
-      turn_ratio   = 0.0;
-      difference   = 0.0;
+      modcod        = modcod_index;
+      gain_step     = step;
+      kind          = part_kind;
+      rows          = length;
+      frames        = 1;
+      gap_ratio     = 1.0e9;
+      radius_error  = 0.0;
+      phase_error   = 0.0;
+      turn_ratio    = 0.0;
+      difference    = 0.0;
+      block_sum     = 0.0;
+      reference_sum = 0.0;
+      noise_exact   = 1.0;
+      noise_sent    = 1.0;
     endfunction
 
     function real sign_error_pct();
@@ -2480,12 +2518,29 @@ module lipari_demap_tb;
     function real mad();
       return (llrs > 0) ? difference / real'(llrs) : 0.0;
     endfunction
+
+    // Scale of the LLRs: block magnitudes over reference magnitudes, each
+    // summed over the LLRs that count for it
+    function real ratio();
+      return (reference_sum > 0.0) ? block_sum / reference_sum : 0.0;
+    endfunction
+
+    // The ratio without the rounding of the code sent, which leaves the
+    // arithmetic's own error
+    function real residual();
+      return ratio() * noise_exact / noise_sent;
+    endfunction
+
+    function real scale_error();
+      return (ratio() > 1.0) ? ratio() - 1.0 : 1.0 - ratio();
+    endfunction
   endclass
 
   class quality_frame;
     int          number;
     real         reference [demap_reference_pkg::CODEWORD_BITS];
     shortint     part_of [demap_reference_pkg::CODEWORD_BITS];
+    bit          comparable [demap_reference_pkg::CODEWORD_BITS];
     quality_part parts [$];
 
     function new(int frame_number);
@@ -2498,12 +2553,14 @@ module lipari_demap_tb;
   class quality_plan;
     int modcod;
     int gain_step;
+    bit light;
     int kinds [$];
     int lengths [$];
 
-    function new(int modcod_index, int step, int part_kinds [$], int part_lengths [$]);
+    function new(int modcod_index, int step, bit light_noise, int part_kinds [$], int part_lengths [$]);
       modcod    = modcod_index;
       gain_step = step;
+      light     = light_noise;
       kinds     = part_kinds;
       lengths   = part_lengths;
     endfunction
@@ -2518,67 +2575,102 @@ module lipari_demap_tb;
     $display("ERROR at %0.3f ns, cycle %0d: quality: %s", now_ns(), cycle, message);
   endfunction
 
-  // Each beat of a frame of the quality run against its float reference. A
-  // sign error is an LLR of the opposite sign where |reference| >= 0.5, or a
-  // zero where |reference| >= 1, since the output is rounded to an integer.
+  // ------------------------------------------------------------------------
+  // Noise scale
+  // ------------------------------------------------------------------------
+
+  // sym_noise as the header decoder sends it: NOISE rounded, at least 1
+  function automatic int noise_code(real value);
+    int code;
+    code = $rtoi(value + 0.5);
+    if (code < 1)
+      return 1;
+    if (code > 4095)
+      return 4095;
+    return code;
+  endfunction
+
+  function automatic real noise_value(int code);
+    return real'(code);
+  endfunction
+
+  function automatic real operating_density(demap_reference_pkg::reference_constellation ideal, int modcod);
+    return ideal.noise_density(demap_reference_pkg::modcod_esn0_db(modcod));
+  endfunction
+
+  // Light noise has LIGHT_NOISE of the minimum distance per dimension
+  function automatic real light_density(demap_reference_pkg::reference_constellation ideal);
+    return 2.0 * (LIGHT_NOISE * ideal.min_distance) * (LIGHT_NOISE * ideal.min_distance);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Figures
+  // ------------------------------------------------------------------------
+
+  // A sign error is an LLR of the opposite sign where |reference| >= 0.5, or
+  // a zero where |reference| >= 1, since the output is rounded to an
+  // integer. The scale counts LLRs that neither clips (|reference| at most
+  // CLIP - 1, |block| below CLIP) of the same sign, where the block's
+  // nearest point is the reference's and the nearest point of the other bit
+  // value is among its candidates, so that neither the clip level nor the
+  // reduced candidate set enters it.
+  function automatic void quality_count(quality_part part, int seen, real expected, bit comparable);
+    real magnitude;
+    real gap;
+    magnitude = (expected < 0.0) ? -expected : expected;
+    gap       = real'(seen) - expected;
+    part.llrs++;
+    part.difference += (gap < 0.0) ? -gap : gap;
+    if (magnitude >= QUALITY_DECIDED) begin
+      part.decided++;
+      if (real'(seen) * expected < 0.0)
+        part.opposite++;
+      else if (seen == 0 && magnitude >= 1.0)
+        part.erased++;
+    end
+    if (comparable && magnitude <= real'(QUALITY_CLIP_LEVEL - 1) && seen < QUALITY_CLIP_LEVEL
+        && seen > -QUALITY_CLIP_LEVEL && real'(seen) * expected >= 0.0) begin
+      part.scaled++;
+      part.block_sum     += real'((seen < 0) ? -seen : seen);
+      part.reference_sum += magnitude;
+    end
+  endfunction
+
+  // Whether an LLR of the symbol that source last demapped can measure the
+  // scale: the same nearest point as the reference, and the reference's
+  // nearest point of the other bit value among the candidates
+  function automatic bit quality_comparable(demap_model source, int nearest, int opposite);
+    if (source.symbol_nearest != nearest)
+      return 0;
+    foreach (source.symbol_label[c])
+      if (source.symbol_valid[c] && source.symbol_label[c] == opposite)
+        return 1;
+    return 0;
+  endfunction
+
+  // Each beat of a frame of the quality run against its float reference
   function automatic void quality_take();
     quality_frame frame;
-    quality_part  part;
     int           position;
-    int           seen;
-    real          expected;
-    real          magnitude;
-    real          gap;
 
     if (quality_frames.size() == 0 || current == null || quality_frames[0].number != current.number)
       return;
     frame = quality_frames[0];
     for (int k = 0; k < WORD_LLRS; k++) begin
       position = WORD_LLRS * beat + k;
-      if (frame.part_of[position] < 0)
-        continue;
-      part      = frame.parts[frame.part_of[position]];
-      seen      = int'($signed(llr_data[5 * k +: 5]));
-      expected  = frame.reference[position];
-      magnitude = (expected < 0.0) ? -expected : expected;
-      gap       = real'(seen) - expected;
-      part.llrs++;
-      part.difference += (gap < 0.0) ? -gap : gap;
-      if (magnitude >= QUALITY_DECIDED) begin
-        part.decided++;
-        if (real'(seen) * expected < 0.0)
-          part.opposite++;
-        else if (seen == 0 && magnitude >= 1.0)
-          part.erased++;
-      end
+      if (frame.part_of[position] >= 0)
+        quality_count(frame.parts[frame.part_of[position]], int'($signed(llr_data[5 * k +: 5])),
+                      frame.reference[position], frame.comparable[position]);
     end
     if (beat == FRAME_WORDS - 1)
       void'(quality_frames.pop_front());
   endfunction
 
-  // D is G^2 |y - x|^2 / 16 and a max-log LLR is the difference of squared
-  // distances over N0, so NOISE = 2^18 / (G^2 N0)
-  function automatic real quality_noise(demap_reference_pkg::reference_constellation ideal, int modcod);
-    real n0;
-    n0 = ideal.energy / $pow(10.0, demap_reference_pkg::modcod_esn0_db(modcod) / 10.0);
-    return 262144.0 / (CORDIC_GAIN * CORDIC_GAIN * n0);
-  endfunction
-
-  function automatic int quality_noise_sent(demap_reference_pkg::reference_constellation ideal, int modcod);
-    int noise;
-    noise = $rtoi(quality_noise(ideal, modcod) + 0.5);
-    return (noise < 1) ? 1 : noise;
-  endfunction
-
-  function automatic real quality_sigma(demap_reference_pkg::reference_constellation ideal, int modcod);
-    return $sqrt(ideal.energy / $pow(10.0, demap_reference_pkg::modcod_esn0_db(modcod) / 10.0) / 2.0);
-  endfunction
-
-  // The model's tracker state against the rings of shape: the largest radius
-  // and phase errors in LSBs, the largest phase error as a fraction of half
-  // its ring's point spacing, and the closest approach of adjacent radii as a
-  // fraction of their true separation
-  function automatic void tracker_distance(demap_reference_pkg::reference_constellation shape,
+  // The tracker state of source against the rings of shape: the largest
+  // radius and phase errors in LSBs, the largest phase error as a fraction
+  // of half its ring's point spacing, and the closest approach of adjacent
+  // radii as a fraction of their true separation
+  function automatic void tracker_distance(demap_model source, demap_reference_pkg::reference_constellation shape,
                                            output real radius_error, output real phase_error,
                                            output real turn_ratio, output int worst_ring,
                                            output real gap_ratio, output int gap_ring);
@@ -2595,7 +2687,7 @@ module lipari_demap_tb;
     gap_ring     = 0;
     for (int r = 0; r < shape.rings; r++) begin
       radius_true[r] = shape.radius[r] * CORDIC_GAIN;
-      error = real'(model.radius[r]) / 64.0 - radius_true[r];
+      error = real'(source.radius[r]) / 64.0 - radius_true[r];
       error = (error < 0.0) ? -error : error;
       if (error > radius_error)
         radius_error = error;
@@ -2603,7 +2695,7 @@ module lipari_demap_tb;
         worst      = error / DRIFT_RADIUS_LSB;
         worst_ring = r;
       end
-      error = real'(model.correction[r]) / 64.0 - shape.turn[r] * 4096.0 / (2.0 * PI);
+      error = real'(source.correction[r]) / 64.0 - shape.turn[r] * 4096.0 / (2.0 * PI);
       error = error - 4096.0 * $floor((error + 2048.0) / 4096.0);
       error = (error < 0.0) ? -error : error;
       if (error > phase_error)
@@ -2616,7 +2708,7 @@ module lipari_demap_tb;
       if (ratio > turn_ratio)
         turn_ratio = ratio;
       if (r > 0) begin
-        ratio = (real'(model.radius[r]) - real'(model.radius[r - 1])) / 64.0 / (radius_true[r] - radius_true[r - 1]);
+        ratio = (real'(source.radius[r]) - real'(source.radius[r - 1])) / 64.0 / (radius_true[r] - radius_true[r - 1]);
         if (ratio < gap_ratio) begin
           gap_ratio = ratio;
           gap_ring  = r - 1;
@@ -2625,6 +2717,139 @@ module lipari_demap_tb;
     end
   endfunction
 
+  function automatic void track_worst(quality_part part, demap_model source,
+                                      demap_reference_pkg::reference_constellation shape);
+    real radius_error;
+    real phase_error;
+    real turn_ratio;
+    real gap_ratio;
+    int  worst_ring;
+    int  gap_ring;
+    tracker_distance(source, shape, radius_error, phase_error, turn_ratio, worst_ring, gap_ratio, gap_ring);
+    if (radius_error > part.radius_error)
+      part.radius_error = radius_error;
+    if (phase_error > part.phase_error)
+      part.phase_error = phase_error;
+    if (turn_ratio > part.turn_ratio) begin
+      part.turn_ratio = turn_ratio;
+      part.worst_ring = worst_ring;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Model alone
+  // ------------------------------------------------------------------------
+
+  // Frames of the part's MODCOD and Es/N0 through a model of their own,
+  // captured back to back from the true rings. Either the LLRs are measured
+  // against the reference, or the model skips them and only the rings are
+  // watched.
+  function automatic void quality_model_run(quality_part part, demap_reference_pkg::reference_constellation ideal,
+                                            int frames, bit rings_only);
+    demap_model twin;
+    logic [7:0] code;
+    longint     stamp;
+    int         noise;
+    int         label;
+    int         sample_i;
+    int         sample_q;
+    int         nearest;
+    int         opposite [8];
+    real        llr [8];
+    real        n0;
+    real        sigma;
+
+    twin              = new();
+    twin.tracker_only = rings_only;
+    code              = demap_reference_pkg::modcod_code(part.modcod);
+    n0                = ideal.noise_density(part.esn0_db);
+    sigma             = $sqrt(n0 / 2.0);
+    part.noise_exact  = demap_reference_pkg::noise_scale(n0);
+    noise             = noise_code(part.noise_exact);
+    part.noise_sent   = noise_value(noise);
+    part.frames       = frames;
+    stamp             = 0;
+
+    for (int f = 0; f < frames; f++) begin
+      for (int n = 0; n < part.rows; n++) begin
+        label    = $urandom_range(ideal.points - 1);
+        sample_i = clamp12(ideal.x[label] + sigma * gauss());
+        sample_q = clamp12(ideal.y[label] + sigma * gauss());
+        twin.capture(stamp, n == 0, sample_i, sample_q, code, noise, quality_gains[part.gain_step], QUALITY_CLIP);
+        stamp++;
+        if (rings_only) begin
+          track_worst(part, twin, ideal);
+        end else begin
+          ideal.llrs(real'(sample_i), real'(sample_q), n0, QUALITY_CLIP_LEVEL, llr, nearest, opposite);
+          for (int b = 0; b < ideal.bits; b++)
+            quality_count(part, twin.symbol_llr[b], llr[b], quality_comparable(twin, nearest, opposite[b]));
+        end
+      end
+      twin.completed.delete();
+    end
+  endfunction
+
+  // Scale over Es/N0 with the gains at 0, for each constellation from
+  // SWEEP_BELOW_DB below the lowest operating point of its order to
+  // SWEEP_ABOVE_DB above the highest
+  function automatic void quality_sweep();
+    demap_reference_pkg::reference_constellation ideal;
+    quality_part part;
+    int          modcod;
+    int          bits;
+    real         lowest;
+    real         highest;
+    real         esn0_db;
+
+    for (int constellation = 0; constellation < demap_reference_pkg::CONSTELLATIONS; constellation++) begin
+      ideal   = new(constellation);
+      modcod  = -1;
+      lowest  = 1.0e9;
+      highest = -1.0e9;
+      for (int m = 0; m < demap_reference_pkg::MODCODS; m++) begin
+        if (modcod < 0 && demap_reference_pkg::modcod_constellation(m) == constellation)
+          modcod = m;
+        bits = int'(modcod_lookup(demap_reference_pkg::modcod_code(m)).bits);
+        if (bits == ideal.bits) begin
+          esn0_db = demap_reference_pkg::modcod_esn0_db(m);
+          lowest  = (esn0_db < lowest) ? esn0_db : lowest;
+          highest = (esn0_db > highest) ? esn0_db : highest;
+        end
+      end
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        part         = new(modcod, 0, PART_SWEEP, SWEEP_SYMBOLS);
+        part.esn0_db = lowest - SWEEP_BELOW_DB
+                       + (highest - lowest + SWEEP_BELOW_DB + SWEEP_ABOVE_DB) * real'(step) / real'(SWEEP_STEPS - 1);
+        quality_model_run(part, ideal, 1, 0);
+        quality_parts.push_back(part);
+      end
+    end
+  endfunction
+
+  // The rings over QUALITY_TRACK_FRAMES frames at every operating point,
+  // with the reset gains and the largest
+  function automatic void quality_tracking();
+    demap_reference_pkg::reference_constellation ideal;
+    quality_part part;
+    int          constellation;
+    int          rows;
+    for (int m = 0; m < demap_reference_pkg::MODCODS; m++) begin
+      constellation = demap_reference_pkg::modcod_constellation(m);
+      rows          = demap_reference_pkg::modcod_rows(m);
+      ideal         = new(constellation);
+      for (int step = 1; step <= 2; step++) begin
+        part         = new(m, step, PART_TRACKING, rows);
+        part.esn0_db = demap_reference_pkg::modcod_esn0_db(m);
+        quality_model_run(part, ideal, QUALITY_TRACK_FRAMES, 1);
+        quality_parts.push_back(part);
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Block
+  // ------------------------------------------------------------------------
+
   task automatic set_gains(logic [31:0] value);
     if (gain_register !== value) begin
       reg_write(ADDR_GAIN, value);
@@ -2632,10 +2857,12 @@ module lipari_demap_tb;
     end
   endtask
 
-  // One whole frame made of parts of the planned kinds and lengths. A frame
-  // at reset gains starts a tracking epoch of its own, behind a frame of
-  // another constellation cut short after one symbol, so that no slip of an
-  // earlier frame carries into it.
+  // One whole frame made of parts of the planned kinds and lengths. Its code
+  // states the operating point's N0, or light noise where the plan says so,
+  // and the reference takes that N0 exactly. A frame at nonzero gains
+  // starts a tracking epoch of its own, behind a frame of another
+  // constellation cut short after one symbol, so that no slip of an earlier
+  // frame carries into it.
   task automatic send_quality_frame(quality_plan plan,
                                     demap_reference_pkg::reference_constellation ideal,
                                     demap_reference_pkg::reference_constellation compressed);
@@ -2654,15 +2881,19 @@ module lipari_demap_tb;
     int           sample_q;
     int           position;
     int           last_out;
-    int           worst_ring;
-    int           gap_ring;
+    int           nearest;
+    int           opposite [8];
+    int           positions [8];
     int           deck [$];
+    real          n0;
     real          sigma;
     real          llr [8];
     real          radius_error;
     real          phase_error;
     real          turn_ratio;
     real          gap_ratio;
+    int           worst_ring;
+    int           gap_ring;
     bit           settling;
 
     modcod    = plan.modcod;
@@ -2670,9 +2901,10 @@ module lipari_demap_tb;
     kinds     = plan.kinds;
     lengths   = plan.lengths;
     code      = demap_reference_pkg::modcod_code(modcod);
-    noise     = quality_noise_sent(ideal, modcod);
+    n0        = plan.light ? light_density(ideal) : operating_density(ideal, modcod);
+    noise     = noise_code(demap_reference_pkg::noise_scale(n0));
     set_gains(quality_gains[gain_step]);
-    if (gain_step == 1)
+    if (gain_step != 0)
       drive_symbol(1, 0, 0, (ideal.id == 1) ? CODE_QPSK : CODE_8PSK_35, noise);
     frame = new(model.next_number);
     quality_frames.push_back(frame);
@@ -2682,8 +2914,11 @@ module lipari_demap_tb;
       part = new(modcod, gain_step, kinds[index], lengths[index]);
       frame.parts.push_back(part);
       quality_parts.push_back(part);
+      part.esn0_db     = demap_reference_pkg::modcod_esn0_db(modcod);
+      part.noise_exact = demap_reference_pkg::noise_scale(n0);
+      part.noise_sent  = noise_value(noise);
       shape     = (kinds[index] == PART_IDEAL || kinds[index] == PART_OPERATING) ? ideal : compressed;
-      sigma     = (kinds[index] == PART_OPERATING)   ? quality_sigma(ideal, modcod)
+      sigma     = (kinds[index] == PART_OPERATING)   ? $sqrt(n0 / 2.0)
                 : (kinds[index] == PART_LIGHT_NOISE) ? LIGHT_NOISE * ideal.min_distance : 0.0;
       part.skip = (gain_step != 0 && (kinds[index] == PART_IDEAL || kinds[index] == PART_OPERATING)) ? QUALITY_SETTLE : 0;
       settling  = (kinds[index] == PART_COMPRESSED && gain_step == 1);
@@ -2703,20 +2938,23 @@ module lipari_demap_tb;
         end
         sample_i = clamp12(shape.x[label] + sigma * gauss());
         sample_q = clamp12(shape.y[label] + sigma * gauss());
-        shape.llrs(real'(sample_i), real'(sample_q), noise, QUALITY_CLIP_LEVEL, llr);
+        shape.llrs(real'(sample_i), real'(sample_q), n0, QUALITY_CLIP_LEVEL, llr, nearest, opposite);
         for (int b = 0; b < ideal.bits; b++) begin
-          position = demap_reference_pkg::codeword_position(modcod, row, b);
-          if (position < demap_reference_pkg::CODEWORD_BITS) begin
-            frame.reference[position] = llr[b];
-            frame.part_of[position]   = (n >= part.skip) ? shortint'(frame.parts.size() - 1) : -1;
+          positions[b] = demap_reference_pkg::codeword_position(modcod, row, b);
+          if (positions[b] < demap_reference_pkg::CODEWORD_BITS) begin
+            frame.reference[positions[b]] = llr[b];
+            frame.part_of[positions[b]]   = (n >= part.skip) ? shortint'(frame.parts.size() - 1) : -1;
           end
         end
 
         drive_symbol(row == 0, sample_i, sample_q, code, noise);
         row++;
 
-        // Tracker state after this symbol's decision
-        tracker_distance(shape, radius_error, phase_error, turn_ratio, worst_ring, gap_ratio, gap_ring);
+        // Candidates and tracker state after this symbol's decision
+        for (int b = 0; b < ideal.bits; b++)
+          if (positions[b] < demap_reference_pkg::CODEWORD_BITS)
+            frame.comparable[positions[b]] = quality_comparable(model, nearest, opposite[b]);
+        tracker_distance(model, shape, radius_error, phase_error, turn_ratio, worst_ring, gap_ratio, gap_ring);
         if (gain_step == 1 && gap_ratio < part.gap_ratio) begin
           part.gap_ratio = gap_ratio;
           part.gap_ring  = gap_ring;
@@ -2775,58 +3013,59 @@ module lipari_demap_tb;
     end
   endfunction
 
-  // Frames of one constellation: gains at zero, then at their largest from
-  // the true rings, then at reset. Zero gains hold the tracker on the true
-  // rings, which gives the operating point without the tracker's own error.
+  // Frames of one constellation on the block: gains at zero, at their
+  // largest and at reset, each at every operating point. Zero gains hold the
+  // tracker on the true rings, which gives the operating point without the
+  // tracker's own error.
   task automatic quality_epoch(int constellation);
     demap_reference_pkg::reference_constellation ideal;
     demap_reference_pkg::reference_constellation compressed;
     quality_plan plans [$];
     quality_plan plan;
-    int          first;
     int          rows;
     int          modcods [$];
+    int          steps [3];
 
+    steps      = '{0, 2, 1};
     ideal      = new(constellation);
     compressed = new(constellation);
     for (int m = 0; m < demap_reference_pkg::MODCODS; m++)
       if (demap_reference_pkg::modcod_constellation(m) == constellation)
         modcods.push_back(m);
-    first = modcods[0];
-    rows  = demap_reference_pkg::modcod_rows(first);
+    rows = demap_reference_pkg::modcod_rows(modcods[0]);
     foreach (modcods[k])
-      $display("QUALITY_NOISE %s esn0_db=%0.2f sigma=%0.1f noise=%0.3f sent=%0d",
+      $display("QUALITY_NOISE %s esn0_db=%0.2f sigma=%0.1f noise=%0.4f sent=%0.4f light_noise=%0.4f light_sent=%0.4f",
                demap_reference_pkg::modcod_name(modcods[k]), demap_reference_pkg::modcod_esn0_db(modcods[k]),
-               quality_sigma(ideal, modcods[k]), quality_noise(ideal, modcods[k]),
-               quality_noise_sent(ideal, modcods[k]));
+               $sqrt(operating_density(ideal, modcods[k]) / 2.0),
+               demap_reference_pkg::noise_scale(operating_density(ideal, modcods[k])),
+               noise_value(noise_code(demap_reference_pkg::noise_scale(operating_density(ideal, modcods[k])))),
+               demap_reference_pkg::noise_scale(light_density(ideal)),
+               noise_value(noise_code(demap_reference_pkg::noise_scale(light_density(ideal)))));
 
     if (ideal.rings == 1) begin
-      foreach (modcods[k]) begin
-        plan = new(modcods[k], 0, '{PART_IDEAL, PART_OPERATING}, '{rows / 4, rows - rows / 4});
-        plans.push_back(plan);
-      end
-      plan = new(first, 2, '{PART_IDEAL}, '{rows});
-      plans.push_back(plan);
-      foreach (modcods[k]) begin
-        plan = new(modcods[k], 1, '{PART_IDEAL, PART_OPERATING}, '{rows / 4, rows - rows / 4});
-        plans.push_back(plan);
-      end
+      foreach (steps[s])
+        foreach (modcods[k]) begin
+          plan = new(modcods[k], steps[s], 0, '{PART_IDEAL, PART_OPERATING}, '{rows / 4, rows - rows / 4});
+          plans.push_back(plan);
+        end
     end else begin
       compressed.compress(QUALITY_BACKOFF_DB[constellation]);
       report_compression(ideal, compressed);
-      plan = new(first, 0, '{PART_IDEAL, PART_COMPRESSED, PART_LIGHT_NOISE, PART_OPERATING},
+      plan = new(modcods[0], 0, 0, '{PART_IDEAL, PART_COMPRESSED, PART_LIGHT_NOISE, PART_OPERATING},
                  '{rows / 4, rows / 8, rows / 8, rows - rows / 4 - 2 * (rows / 8)});
       plans.push_back(plan);
-      plan = new(first, 2, '{PART_IDEAL}, '{rows});
-      plans.push_back(plan);
+      foreach (modcods[k]) begin
+        plan = new(modcods[k], 2, 0, '{PART_IDEAL, PART_OPERATING}, '{rows / 4, rows - rows / 4});
+        plans.push_back(plan);
+      end
       // At the reset gains a ring moves by 1/256 of its error per update,
       // so the compressed points take half a frame, and the operating point
       // has a frame of its own from the true rings
       foreach (modcods[k]) begin
-        plan = new(modcods[k], 1, '{PART_IDEAL, PART_COMPRESSED, PART_LIGHT_NOISE},
+        plan = new(modcods[k], 1, 1, '{PART_IDEAL, PART_COMPRESSED, PART_LIGHT_NOISE},
                    '{rows / 4, rows / 2, rows - rows / 4 - rows / 2});
         plans.push_back(plan);
-        plan = new(modcods[k], 1, '{PART_OPERATING}, '{rows});
+        plan = new(modcods[k], 1, 0, '{PART_OPERATING}, '{rows});
         plans.push_back(plan);
       end
     end
@@ -2835,30 +3074,60 @@ module lipari_demap_tb;
       send_quality_frame(plans[k], ideal, compressed);
   endtask
 
-  // Figures of every part, then the checks
+  // ------------------------------------------------------------------------
+  // Report and checks
+  // ------------------------------------------------------------------------
+
+  function automatic string gains_name(int step);
+    return $sformatf("%04h", quality_gains[step][15:0]);
+  endfunction
+
   function automatic void quality_report();
-    string       names [4];
-    string       name;
+    string       names [6];
     string       label;
     quality_part part;
-    names = '{"ideal", "compressed", "compressed_light_noise", "operating_point"};
+    real         frozen_sign [demap_reference_pkg::MODCODS];
+    real         limit;
+
+    names = '{"ideal", "compressed", "compressed_light_noise", "operating_point", "sweep", "tracking"};
     foreach (quality_parts[k]) begin
       part = quality_parts[k];
-      name = demap_reference_pkg::modcod_name(part.modcod);
-      $display("QUALITY_PART %s gains=%04h %s symbols=%0d from=%0d llrs=%0d decided=%0d opposite=%0d zero=%0d mad=%0.4f radius_off=%0.2f phase_off=%0.2f turn_ratio=%0.3f ring=%0d ring_gap=%0.3f",
-               name, quality_gains[part.gain_step][15:0], names[part.kind], part.rows, part.skip, part.llrs,
-               part.decided, part.opposite, part.erased, part.mad(), part.radius_error, part.phase_error,
-               part.turn_ratio, part.worst_ring, (part.gap_ratio > 1.0e8) ? 0.0 : part.gap_ratio);
+      $display("QUALITY_PART %s gains=%s %s esn0_db=%0.2f noise=%0.4f sent=%0.4f frames=%0d symbols=%0d from=%0d llrs=%0d decided=%0d opposite=%0d zero=%0d mad=%0.4f scaled=%0d ratio=%0.5f residual=%0.5f radius_off=%0.2f phase_off=%0.2f turn_ratio=%0.3f ring=%0d ring_gap=%0.3f",
+               demap_reference_pkg::modcod_name(part.modcod), gains_name(part.gain_step), names[part.kind],
+               part.esn0_db, part.noise_exact, part.noise_sent, part.frames, part.rows, part.skip, part.llrs,
+               part.decided, part.opposite, part.erased, part.mad(), part.scaled, part.ratio(), part.residual(),
+               part.radius_error, part.phase_error, part.turn_ratio, part.worst_ring,
+               (part.gap_ratio > 1.0e8) ? 0.0 : part.gap_ratio);
       if (part.kind == PART_OPERATING && part.gain_step == 0)
-        $display("QUALITY_FROZEN %s signdiff_pct=%0.3f mad=%0.4f", name, part.sign_error_pct(), part.mad());
-      else if (part.kind == PART_OPERATING)
-        $display("QUALITY %s signdiff_pct=%0.3f mad=%0.4f", name, part.sign_error_pct(), part.mad());
+        frozen_sign[part.modcod] = part.sign_error_pct();
+    end
+
+    // Summary, one line a figure
+    foreach (quality_parts[k]) begin
+      part = quality_parts[k];
+      case (part.kind)
+        PART_OPERATING:
+          $display("QUALITY %-15s gains=%s signdiff_pct=%0.3f mad=%0.4f ratio=%0.5f residual=%0.5f radius_off=%0.2f phase_off=%0.2f",
+                   demap_reference_pkg::modcod_name(part.modcod), gains_name(part.gain_step), part.sign_error_pct(),
+                   part.mad(), part.ratio(), part.residual(), part.radius_error, part.phase_error);
+        PART_SWEEP:
+          $display("QUALITY_SWEEP %-11s esn0_db=%6.2f noise=%9.4f sent=%9.4f ratio=%0.5f residual=%0.5f scaled=%0d",
+                   demap_reference_pkg::constellation_name(demap_reference_pkg::modcod_constellation(part.modcod)),
+                   part.esn0_db, part.noise_exact, part.noise_sent, part.ratio(), part.residual(), part.scaled);
+        PART_TRACKING:
+          $display("QUALITY_TRACK %-15s gains=%s frames=%0d radius_off=%0.2f phase_off=%0.2f ring=%0d",
+                   demap_reference_pkg::modcod_name(part.modcod), gains_name(part.gain_step), part.frames,
+                   part.radius_error, part.phase_error, part.worst_ring);
+        default: ;
+      endcase
     end
 
     foreach (quality_parts[k]) begin
       part  = quality_parts[k];
-      label = $sformatf("%s at gains %04h, %s points", demap_reference_pkg::modcod_name(part.modcod),
-                        quality_gains[part.gain_step][15:0], names[part.kind]);
+      label = $sformatf("%s at gains %s, %s", demap_reference_pkg::modcod_name(part.modcod),
+                        gains_name(part.gain_step), names[part.kind]);
+      if (part.kind == PART_SWEEP)
+        label = $sformatf("%s at %0.2f dB", label, part.esn0_db);
       case (part.kind)
         PART_IDEAL: begin
           if (part.opposite + part.erased > 0)
@@ -2875,10 +3144,35 @@ module lipari_demap_tb;
             quality_fail($sformatf("%s: %0d sign errors in %0d LLRs", label, part.opposite + part.erased, part.decided));
         end
         PART_OPERATING: begin
-          if (part.sign_error_pct() > QUALITY_SIGNDIFF_PCT[part.modcod] || part.mad() > QUALITY_MAD[part.modcod])
-            quality_fail($sformatf("%s: signdiff_pct %0.3f and mad %0.4f, bounds %0.3f and %0.4f", label,
-                                   part.sign_error_pct(), part.mad(), QUALITY_SIGNDIFF_PCT[part.modcod],
-                                   QUALITY_MAD[part.modcod]));
+          case (part.gain_step)
+            0:       limit = QUALITY_SIGN_FROZEN_PCT;
+            1:       limit = frozen_sign[part.modcod] + QUALITY_SIGN_TRACKED_PCT;
+            default: limit = QUALITY_SIGN_LARGEST_PCT[part.modcod];
+          endcase
+          if (part.sign_error_pct() > limit)
+            quality_fail($sformatf("%s: signdiff_pct %0.3f, bound %0.3f", label, part.sign_error_pct(), limit));
+          if (part.mad() > QUALITY_MAD[part.modcod])
+            quality_fail($sformatf("%s: mad %0.4f, bound %0.4f", label, part.mad(), QUALITY_MAD[part.modcod]));
+          if (part.scaled < SCALE_MIN_LLRS || part.scale_error() > SCALE_BOUND)
+            quality_fail($sformatf("%s: ratio %0.5f over %0d LLRs, bound 1 +- %0.5f", label, part.ratio(),
+                                   part.scaled, SCALE_BOUND));
+          if (part.gain_step != 0 && (part.radius_error > DRIFT_OPERATING_RADIUS_LSB[part.gain_step]
+                                      || part.phase_error > DRIFT_OPERATING_PHASE_LSB[part.gain_step]))
+            quality_fail($sformatf("%s: rings off by %0.2f LSB in radius and %0.2f LSB in phase, bounds %0.1f and %0.1f",
+                                   label, part.radius_error, part.phase_error,
+                                   DRIFT_OPERATING_RADIUS_LSB[part.gain_step], DRIFT_OPERATING_PHASE_LSB[part.gain_step]));
+        end
+        PART_SWEEP: begin
+          if (part.scaled < SCALE_MIN_LLRS || part.scale_error() > SCALE_BOUND)
+            quality_fail($sformatf("%s: ratio %0.5f over %0d LLRs, bound 1 +- %0.5f", label, part.ratio(),
+                                   part.scaled, SCALE_BOUND));
+        end
+        PART_TRACKING: begin
+          if (part.radius_error > DRIFT_OPERATING_RADIUS_LSB[part.gain_step]
+              || part.phase_error > DRIFT_OPERATING_PHASE_LSB[part.gain_step])
+            quality_fail($sformatf("%s: rings off by %0.2f LSB in radius and %0.2f LSB in phase over %0d frames, bounds %0.1f and %0.1f",
+                                   label, part.radius_error, part.phase_error, part.frames,
+                                   DRIFT_OPERATING_RADIUS_LSB[part.gain_step], DRIFT_OPERATING_PHASE_LSB[part.gain_step]));
         end
         default: ;
       endcase
@@ -2888,7 +3182,10 @@ module lipari_demap_tb;
     end
   endfunction
 
+  // The model alone first, at no simulated time, then the block
   task automatic test_quality();
+    quality_sweep();
+    quality_tracking();
     reg_write(ADDR_CLIP, QUALITY_CLIP);
     wait_config_settled();
     for (int constellation = 0; constellation < demap_reference_pkg::CONSTELLATIONS; constellation++)
