@@ -271,6 +271,50 @@ and SYMBOLS_IGNORED. The symbols that follow it are ignored and counted in
 SYMBOLS_IGNORED until the next ``sym_sof``, and a supported frame that was
 open is truncated and discarded.
 
+8.1 Noise scale
+---------------
+
+``sym_noise`` carries the frame's noise scale as a 4-bit exponent E (bits
+15 to 12) and a 12-bit mantissa M (bits 11 to 0), worth M x 2^-(7+E)
+(section 3.5 of the block specification). The header decoder computes it
+for each frame from its noise estimate:
+
+::
+
+   NOISE = 2^18 / (G^2 N0)
+   E     = the largest value in 0 .. 15 with round(NOISE * 2^(7 + E)) <= 4095
+   M     = round(NOISE * 2^(7 + E))
+
+G is the amplitude of the outer ring at the block's front end in LSBs of
+the polar amplitude, 1,536 x 1.6467602581 = 2,529.4 when the outer ring
+enters at 1,536 LSBs of ``sym_i`` and ``sym_q``. N0 is the noise power per
+complex sample in units of the outer ring's energy (1 for QPSK at 0 dB).
+Such a code is normalized (M at least 2,048) for NOISE from 2^-11 to
+4,095 / 128 and then holds NOISE within a relative 2^-12. A value above
+4,095 / 128 is sent as 0x0FFF, which gives LLRs smaller than max-log by the
+ratio of the two. The codes at the operating points of the supported
+MODCODs are listed below, with N0 for an outer ring of energy 1 and the
+release 1.0 code (a 12-bit integer) for comparison.
+
+=================  =======  ========  ========  ======  =======  ===========  =========
+MODCOD             Es/N0    N0        NOISE     E       M        sym_noise    1.0 code
+=================  =======  ========  ========  ======  =======  ===========  =========
+QPSK 1/2           1.00     0.79433   0.05158   9       3,380    0x9D34       1
+8PSK 3/5           5.50     0.28184   0.14538   7       2,382    0x794E       1
+8PSK 2/3           6.62     0.21777   0.18815   7       3,083    0x7C0B       1
+16APSK 2/3         8.97     0.09827   0.41695   6       3,416    0x6D58       1
+16APSK 3/4         10.21    0.07439   0.55077   5       2,256    0x58D0       1
+32APSK 3/4         12.73    0.03272   1.25242   4       2,565    0x4A05       1
+64APSK 32/45-L     13.98    0.01765   2.32199   3       2,378    0x394A       2
+128APSK 3/4        17.73    0.00967   4.23501   2       2,168    0x2878       4
+256APSK 29/45-L    16.98    0.00692   5.91757   2       3,030    0x2BD6       6
+=================  =======  ========  ========  ======  =======  ===========  =========
+
+The tracker follows the radius of a ring of a constellation of several rings only where
+the frame's code shows little enough noise for that ring (section 3.2 of the
+block specification), so a header decoder that sends a larger NOISE than
+the estimate also lets the tracker follow rings that it would hold.
+
 9. Supply and power
 ===================
 

@@ -26,7 +26,7 @@ sym_sof         in     1       clk     first symbol of a frame
 sym_i           in     12      clk     in-phase sample, two's complement
 sym_q           in     12      clk     quadrature sample, two's complement
 sym_modcod      in     8       clk     PLS code of the frame, sampled with sym_sof
-sym_noise       in     12      clk     noise scale of the frame, sampled with sym_sof
+sym_noise       in     16      clk     noise scale of the frame, sampled with sym_sof
 llr_valid       out    1       clk     an LLR beat is present
 llr_ready       in     1       clk     the decoder takes the beat
 llr_data        out    120     clk     24 LLRs, LLR k in bits 5k+4:5k
@@ -265,8 +265,8 @@ one cycle past it.
 =====================  ======  ==========================================================
 Figure                 Value   Meaning
 =====================  ======  ==========================================================
-LATENCY                21      cycles from a captured symbol to its LLRs at the packer
-L                      34      cycles from a 256APSK frame's last symbol to its last write
+LATENCY                23      cycles from a captured symbol to its LLRs at the packer
+L                      36      cycles from a 256APSK frame's last symbol to its last write
 STALL_LIMIT            5,400   llr_ready stall in every 256APSK frame without loss
 SINGLE_STALL_LIMIT     5,414   longest single llr_ready stall without loss (256APSK)
 =====================  ======  ==========================================================

@@ -32,7 +32,7 @@ Unit                          Module              Function                      
 Polar front end               demap_polar         CORDIC vectoring to amplitude and phase      8
 Tracker                       demap_tracker       ring decision, nearest point, LMS update     4 + 3
 Candidate array               demap_candidates    candidate points and squared distances       5
-Minima                        demap_minima        window, per-bit minima, scaling, clipping    4
+Minima                        demap_minima        distance unit, window, minima, scaling       6
 Column packer                 deint_pack          column words, straddle merge, write queue
 Frame buffers                 deint_buffers       2 x 12 SRAM banks with clock gates           1
 Drain                         deint_drain         24-to-1 read multiplexer, skid buffer
@@ -182,8 +182,8 @@ Update, with the 8-bit gains GR and GP of the symbol's frame:
    psi  = phase of point(d, c(d))
    er   = a6 - R[d]                                         signed 20-bit
    ep   = ((theta << 6) - P[d] - (psi << 6)) mod 2^18, as signed 18-bit
-   sr   = (er * GR + 2048) >> 12      if |er| < GATE_R(d), else 0
-   sp   = (ep * GP + 2048) >> 12      if |ep| < GATE_P(d) << 6, else 0
+   sr   = (er * GR + 2048) >> 12      if F(d) and |er| < GATE_R(d), else 0
+   sp   = (ep * GP + 2048) >> 12      if nr > 1 and |ep| < GATE_P(d) << 6, else 0
    for each ring t updated:
        R[t] = clamp(R[t] + sr, 0, 2^19 - 1)
        P[t] = (P[t] + sp) mod 2^18
@@ -193,12 +193,14 @@ a close pair, since the amplifier moves two rings that close by the same
 amount. Sharing the step keeps the pair's radii apart when noise assigns
 symbols to the wrong ring of the pair. The pair's radius gap stays at its
 start value, so a difference in the amplifier's compression between the two
-rings is not followed (about 3 amplitude LSBs for a compression slope of
+rings is not followed (about 4.6 amplitude LSBs for a compression slope of
 0.9 at the pair).
 
 GATE_R(t) is a quarter of the smallest gap between R_init of ring t and
-R_init of a neighbouring ring, a close pair counting as one ring, and 2^19
-for a constellation of one ring. GATE_P(t) is a quarter of the smallest
+R_init of a neighbouring ring, and 2^19 for a constellation of one ring. A
+close pair counts as one ring: the gap below it is taken from its lower ring,
+the gap above it from its upper ring, and both rings take the smaller of
+the two. GATE_P(t) is a quarter of the smallest
 phase gap between neighbouring points of ring t, in LSBs. Both are held in
 the MODCOD table's package (``ring_gate_radius``, ``ring_gate_phase``). A
 symbol near a decision boundary is decided wrongly about as often as rightly
@@ -209,7 +211,43 @@ must be within that range at the start of an epoch. A step of zero rounds
 away small errors: with a gain G, errors below 2048 / G of R's units (in
 radius) or of P's units (in phase) do not move the state.
 
-Each symbol of a supported frame makes exactly one update. The errors er
+F(t) says whether the radius of ring t is followed in the symbol's frame. In noise the
+amplitude of a symbol is biased upwards by about sigma^2 / (2 R), sigma^2
+being the noise power per dimension (2^17 / NOISE in amplitude LSBs squared,
+section 3.5). Near threshold this bias is a large part of a ring's gate,
+and wrong decisions add to it: the QPSK ring rose by 474 amplitude LSBs at
+1 dB in release 1.0, and the inner ring of 16APSK 2/3 by about 200 at its
+operating point. No decision-directed error is free of it at those Es/N0
+(a projection on the decided point's direction halves it), so a ring's
+radius is followed only in frames whose noise is small against it:
+
+* A constellation of one ring (QPSK, 8PSK) is never followed, in radius or
+  in phase. The gain control and carrier recovery ahead of the block hold
+  the amplitude and phase of its only ring.
+* The radius of ring t of a constellation of several rings is followed
+  when the frame's code is normalized and its key {15 - E, M}, read as a
+  16-bit unsigned number, is at least the key of NOISE_TRACK(t). For
+  normalized codes this compares their values, and the unnormalized codes
+  (below 2^-11, and zero) follow no radius.
+
+NOISE_TRACK(t) is the smallest normalized code whose value reaches the
+larger of two bounds. At 2^32 / (R_init_t GATE_R(t)), both in R's units, the
+expected bias is a sixteenth of GATE_R(t). At 2^29 / (1.25 GATE_R(t))^2 sigma
+is 1.25 GATE_R(t): with more noise, symbols of a held neighbouring ring that
+fall inside the gate pull a followed ring out of it. The two rings of a
+close pair take the larger of their two thresholds. A ring whose bound lies
+above the largest code (the innermost ring of 256APSK, at 35.4) is never
+followed. NOISE_TRACK is held in the MODCOD table's package
+(``ring_track_noise``) and listed in the MODCOD table. At the operating
+points of section 3.7 it holds the radius of every ring of QPSK to 32APSK,
+and of every ring but the outermost of 64APSK to 256APSK.
+
+The phase error carries little bias from noise, because wrong decisions fall
+on both sides of a point (alike on evenly spaced rings), so every ring of a constellation of several
+rings is followed in phase at every noise scale, within GATE_P.
+
+Each symbol of a supported frame makes exactly one update, with a step of
+zero where its ring is not followed. The errors er
 and ep are computed from the state that the symbol was decided with
 (section 3.3). The step is added to the ring's state as it stands when the
 update lands, so it includes the steps of earlier symbols still in flight,
@@ -292,26 +330,52 @@ ring k's slots follow ring j - 1's. The slot is valid when ring r exists
    rr     = R[r] >> 6                     13 bits
    dr     = A - rr                        signed 14-bit
    pa     = (A * rr) >> 10                16 bits
-   D      = min(2^20 - 1, (dr * dr + ((pa * q) >> 1)) >> 4)
+   D      = min(2^20 - 1, (dr * dr + ((pa * q) >> 1)) >> (4 + E))
 
 ``SINE[k] = round(4096 sin(pi (8k + 4) / 4096))`` for k = 0 to 255. It is
 the distance formula d^2 = (A - rr)^2 + 4 A rr sin^2(delta / 2) with the
 angle taken at the middle of its 8-LSB interval. The first entries are 13,
-38, 63 and 88, and entries 253 to 255 are 4096.
+38, 63 and 88, and entries 253 to 255 are 4096. E is the exponent of the
+frame's noise scale (section 3.5).
 
 The candidates of a symbol use the same tracker state as its ring decision.
 
 3.5 Minima, window and clipping
 -------------------------------
 
-The frame supplies NOISE (``sym_noise`` sampled with ``sym_sof``, 12-bit
-unsigned) and CLIP (the clip level of its order class, 4-bit, section 4 of
-the interface specification). The window threshold is
+The frame supplies its noise scale (``sym_noise`` sampled with ``sym_sof``)
+and CLIP (the clip level of its order class, 4-bit, section 4 of the
+interface specification). ``sym_noise`` is a floating-point number with a
+4-bit exponent E (bits 15 to 12) and a 12-bit mantissa M (bits 11 to 0).
 
 ::
 
-   T = 2^20 - 1                        if NOISE = 0
-   T = floor((CLIP << 14) / NOISE)     otherwise
+   NOISE = M * 2^-(7 + E)
+
+NOISE is the factor that turns a squared distance into an LLR, 2^18 / (G^2 N0)
+for a symbol whose outer ring has the amplitude G (in the units of A, section
+3.1) and whose noise has the power N0 per complex sample, in units of the
+outer ring's energy. A code is normalized when M is at least 2,048. The
+normalized codes span 2^-11 to 4,095 / 128, and their relative rounding error
+is at most 2^-12. The block normalizes every code when it samples it: while
+M is not 0, M is below 2,048 and E is below 15, M is doubled and E raised by
+one. The value stays the same, and E and M below are those of the normalized
+code. Only codes below 2^-11 and the zero code stay unnormalized. The exponent also sets the unit of D (section 3.4). A
+larger exponent, which means more noise, takes a coarser unit, so one unit of
+D is between 2^-10 and 2^-9 of an LLR at every normalized code, and D
+saturates only far outside the window. The header decoder computes E and M
+as given in the integration notes.
+
+The window threshold is
+
+::
+
+   T = 2^20 - 1                                  if M = 0
+   T = min(2^18 - 1, floor((CLIP << 21) / M))    otherwise
+
+The cap at 2^18 - 1 acts only for M of at most 8 CLIP, which no normalized
+code has. A frame whose M is 0 is an erasure: CLIP is taken as 0 for it, so
+every one of its LLRs is 0.
 
 For each symbol, the nearest candidate is the valid candidate with the
 smallest D, the lowest number among equals. Its distance is dmin and its label
@@ -323,7 +387,7 @@ bit b of the frame's constellation:
    own  = bit (eta - 1 - b) of L*
    opp  = candidates inside the window whose label bit (eta - 1 - b) differs from own
    mag  = CLIP                                                   if opp is empty
-   mag  = min(CLIP, ((min over opp of (D - dmin)) * NOISE + 8192) >> 14)   otherwise
+   mag  = min(CLIP, ((min over opp of (D - dmin)) * M + 2^20) >> 21)    otherwise
    LLR b = +mag if own = 0, -mag if own = 1
 
 LLRs are five-bit two's complement, from -15 to +15. Over the candidate set
