@@ -28,7 +28,7 @@ module demap_candidates #(
     output logic                         out_valid,
     output logic                         out_first,
     output logic [CANDIDATES-1:0]        out_slot_valid,
-    output logic [CANDIDATES-1:0][19:0]  out_distance,
+    output logic [CANDIDATES-1:0][24:0]  out_distance,
     output logic [CANDIDATES-1:0][7:0]   out_label
 );
 
@@ -260,16 +260,17 @@ module demap_candidates #(
     // Squared distance
     // ========================================================================
 
-    // D = min(2^20 - 1, (dr^2 + ((pa * q) >> 1)) >> 4), computed as
-    // (pa * q + 2 dr^2) >> 5 so that one adder tree serves both terms.
-    logic [CANDIDATES-1:0][19:0]  slot_distance;
+    // (dr^2 + ((pa * q) >> 1)) >> 4 is computed as (pa * q + 2 dr^2) >> 5 so
+    // that one adder tree serves both terms. The frame's exponent shift and
+    // the saturation to 20 bits follow in the minima.
+    logic [CANDIDATES-1:0][24:0]  slot_distance;
 
     always_comb begin
         for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
             logic [29:0] total;
             total = angle_projection[slot_group(angle_mode, candidate)] * angle_square[candidate]
                     + 30'(angle_radial[slot_group(angle_mode, candidate)]);
-            slot_distance[candidate] = ((total >> 5) > 30'(DISTANCE_MAX)) ? DISTANCE_MAX : 20'(total >> 5);
+            slot_distance[candidate] = 25'(total >> 5);
         end
     end
 

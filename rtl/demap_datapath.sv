@@ -14,7 +14,7 @@ module demap_datapath #(
     input  logic            in_restart,
     input  logic [2:0]      in_constellation,
     input  logic [3:0]      in_bits,
-    input  logic [11:0]     in_noise,
+    input  logic [15:0]     in_noise,
     input  logic [3:0]      in_clip,
     input  logic [7:0]      in_gain_radius,
     input  logic [7:0]      in_gain_phase,
@@ -26,8 +26,8 @@ module demap_datapath #(
     output logic [SIDE-1:0] out_side
 );
 
-    // Capture 1, polar 8, tracker 4, candidates 4, minima 4
-    localparam int LATENCY = 21;
+    // Capture 1, polar 8, tracker 4, candidates 4, minima 6
+    localparam int LATENCY = 23;
 
     // ========================================================================
     // Polar front end
@@ -39,6 +39,7 @@ module demap_datapath #(
     logic [2:0]  lead_constellation;
     logic [7:0]  lead_gain_radius;
     logic [7:0]  lead_gain_phase;
+    logic [15:0] lead_noise;
     logic [12:0] polar_amplitude;
     logic [11:0] polar_phase;
 
@@ -52,6 +53,7 @@ module demap_datapath #(
         .in_constellation   (in_constellation),
         .in_gain_radius     (in_gain_radius),
         .in_gain_phase      (in_gain_phase),
+        .in_noise           (in_noise),
         .in_i               (in_i),
         .in_q               (in_q),
         .lead_valid         (lead_valid),
@@ -60,6 +62,7 @@ module demap_datapath #(
         .lead_constellation (lead_constellation),
         .lead_gain_radius   (lead_gain_radius),
         .lead_gain_phase    (lead_gain_phase),
+        .lead_noise         (lead_noise),
         .out_amplitude      (polar_amplitude),
         .out_phase          (polar_phase)
     );
@@ -91,6 +94,7 @@ module demap_datapath #(
         .lead_constellation (lead_constellation),
         .lead_gain_radius   (lead_gain_radius),
         .lead_gain_phase    (lead_gain_phase),
+        .lead_noise         (lead_noise),
         .in_amplitude       (polar_amplitude),
         .in_phase           (polar_phase),
         .out_valid          (track_valid),
@@ -114,7 +118,7 @@ module demap_datapath #(
     logic                        candidate_valid;
     logic                        candidate_first;
     logic [CANDIDATES-1:0]       candidate_slot_valid;
-    logic [CANDIDATES-1:0][19:0] candidate_distance;
+    logic [CANDIDATES-1:0][24:0] candidate_distance;
     logic [CANDIDATES-1:0][7:0]  candidate_label;
 
     demap_candidates #(

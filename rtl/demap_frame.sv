@@ -15,7 +15,7 @@ module demap_frame
     input  logic [11:0]     sym_i,
     input  logic [11:0]     sym_q,
     input  logic [7:0]      sym_modcod,
-    input  logic [11:0]     sym_noise,
+    input  logic [15:0]     sym_noise,
 
     input  logic [7:0]      core_gain_radius,
     input  logic [7:0]      core_gain_phase,
@@ -27,7 +27,7 @@ module demap_frame
     output logic            in_restart,
     output logic [2:0]      in_constellation,
     output logic [3:0]      in_bits,
-    output logic [11:0]     in_noise,
+    output logic [15:0]     in_noise,
     output logic [3:0]      in_clip,
     output logic [7:0]      in_gain_radius,
     output logic [7:0]      in_gain_phase,
@@ -59,6 +59,23 @@ module demap_frame
     output logic            count_reset_n
 );
 
+    // The mantissa is shifted up until its top bit is set, or the exponent
+    // reaches 15, which keeps the value and lets the tracker compare codes
+    // by their bits.
+    function automatic logic [15:0] normalized_noise(input logic [15:0] code);
+        logic [3:0]  exponent;
+        logic [11:0] mantissa;
+        exponent = code[15:12];
+        mantissa = code[11:0];
+        for (int step = 0; step < 11; step++) begin
+            if (!mantissa[11] && mantissa != 12'd0 && exponent != 4'd15) begin
+                mantissa = mantissa << 1;
+                exponent = exponent + 4'd1;
+            end
+        end
+        return {exponent, mantissa};
+    endfunction
+
     // ========================================================================
     // Symbol capture
     // ========================================================================
@@ -66,7 +83,7 @@ module demap_frame
     logic        captured;
     logic        captured_sof;
     logic [7:0]  captured_modcod;
-    logic [11:0] captured_noise;
+    logic [15:0] captured_noise;
     logic [11:0] captured_i;
     logic [11:0] captured_q;
 
@@ -181,7 +198,7 @@ module demap_frame
         if (start) begin
             in_constellation <= decoded.constellation;
             in_bits          <= decoded.bits;
-            in_noise         <= captured_noise;
+            in_noise         <= normalized_noise(captured_noise);
             in_clip          <= clip_levels[4 * decoded.order_class +: 4];
             in_gain_radius   <= core_gain_radius;
             in_gain_phase    <= core_gain_phase;

@@ -289,6 +289,44 @@ package demap_modcod_pkg;
   endfunction
 
   // ==========================================================================
+  // Noise thresholds of ring tracking
+  // ==========================================================================
+  function automatic logic [16:0] ring_track_noise(input logic [2:0] constellation, input logic [2:0] ring);
+    logic [16:0] key;
+    case ({constellation, ring})
+      {3'd0, 3'd0}:  key = 17'h10000;
+      {3'd1, 3'd0}:  key = 17'h10000;
+      {3'd2, 3'd0}:  key = 17'h0cc1b;
+      {3'd2, 3'd1}:  key = 17'h0af5f;
+      {3'd3, 3'd0}:  key = 17'h0cb84;
+      {3'd3, 3'd1}:  key = 17'h0b815;
+      {3'd4, 3'd0}:  key = 17'h0e9e6;
+      {3'd4, 3'd1}:  key = 17'h0cdf0;
+      {3'd4, 3'd2}:  key = 17'h0bb60;
+      {3'd5, 3'd0}:  key = 17'h0eba0;
+      {3'd5, 3'd1}:  key = 17'h0dcf5;
+      {3'd5, 3'd2}:  key = 17'h0d948;
+      {3'd5, 3'd3}:  key = 17'h0c8a8;
+      {3'd6, 3'd0}:  key = 17'h0ed60;
+      {3'd6, 3'd1}:  key = 17'h0f96d;
+      {3'd6, 3'd2}:  key = 17'h0f96d;
+      {3'd6, 3'd3}:  key = 17'h0e9a8;
+      {3'd6, 3'd4}:  key = 17'h0e9a8;
+      {3'd6, 3'd5}:  key = 17'h0cab6;
+      {3'd7, 3'd0}:  key = 17'h10000;
+      {3'd7, 3'd1}:  key = 17'h0fcbc;
+      {3'd7, 3'd2}:  key = 17'h0fd8f;
+      {3'd7, 3'd3}:  key = 17'h0fd8f;
+      {3'd7, 3'd4}:  key = 17'h0fceb;
+      {3'd7, 3'd5}:  key = 17'h0fa1c;
+      {3'd7, 3'd6}:  key = 17'h0ec9e;
+      {3'd7, 3'd7}:  key = 17'h0d86f;
+      default:       key = 17'h10000;
+    endcase
+    return key;
+  endfunction
+
+  // ==========================================================================
   // Ring start radius
   // ==========================================================================
   function automatic logic [18:0] ring_radius(input logic [2:0] constellation, input logic [2:0] ring);

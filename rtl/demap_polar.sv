@@ -13,6 +13,7 @@ module demap_polar (
     input  logic [2:0]  in_constellation,
     input  logic [7:0]  in_gain_radius,
     input  logic [7:0]  in_gain_phase,
+    input  logic [15:0] in_noise,
     input  logic [11:0] in_i,
     input  logic [11:0] in_q,
 
@@ -24,6 +25,7 @@ module demap_polar (
     output logic [2:0]  lead_constellation,
     output logic [7:0]  lead_gain_radius,
     output logic [7:0]  lead_gain_phase,
+    output logic [15:0] lead_noise,
 
     output logic [12:0] out_amplitude,
     output logic [11:0] out_phase
@@ -40,10 +42,11 @@ module demap_polar (
     } vector_t;
 
     typedef struct packed {
-        logic       first;
-        logic [2:0] constellation;
-        logic [7:0] gain_radius;
-        logic [7:0] gain_phase;
+        logic        first;
+        logic [2:0]  constellation;
+        logic [7:0]  gain_radius;
+        logic [7:0]  gain_phase;
+        logic [15:0] noise;
     } meta_t;
 
     // Both updates use x and y from before the step.
@@ -110,6 +113,7 @@ module demap_polar (
     logic [2:0]         frame_constellation;
     logic [7:0]         frame_gain_radius;
     logic [7:0]         frame_gain_phase;
+    logic [15:0]        frame_noise;
 
     // Frame parameters come with the first symbol of a frame only, so they
     // are held here for the rest of it.
@@ -121,6 +125,7 @@ module demap_polar (
             frame_constellation <= in_constellation;
             frame_gain_radius   <= in_gain_radius;
             frame_gain_phase    <= in_gain_phase;
+            frame_noise         <= in_noise;
         end
     end
 
@@ -155,7 +160,8 @@ module demap_polar (
         stage_meta[1]   <= '{first:         input_first,
                              constellation: frame_constellation,
                              gain_radius:   frame_gain_radius,
-                             gain_phase:    frame_gain_phase};
+                             gain_phase:    frame_gain_phase,
+                             noise:         frame_noise};
         for (int stage = 2; stage < STAGES; stage++) begin
             stage_vector[stage] <= next_vector[stage];
             stage_meta[stage]   <= stage_meta[stage-1];
@@ -183,5 +189,6 @@ module demap_polar (
     assign lead_constellation = stage_meta[STAGES-1].constellation;
     assign lead_gain_radius   = stage_meta[STAGES-1].gain_radius;
     assign lead_gain_phase    = stage_meta[STAGES-1].gain_phase;
+    assign lead_noise         = stage_meta[STAGES-1].noise;
 
 endmodule

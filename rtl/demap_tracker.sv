@@ -13,6 +13,7 @@ module demap_tracker (
     input  logic [2:0]       lead_constellation,
     input  logic [7:0]       lead_gain_radius,
     input  logic [7:0]       lead_gain_phase,
+    input  logic [15:0]      lead_noise,
     input  logic [12:0]      in_amplitude,
     input  logic [11:0]      in_phase,
 
@@ -180,16 +181,18 @@ module demap_tracker (
     // Read stage
     // ========================================================================
 
-    logic       read_first;
-    logic [2:0] read_constellation;
-    logic [7:0] read_gain_radius;
-    logic [7:0] read_gain_phase;
+    logic        read_first;
+    logic [2:0]  read_constellation;
+    logic [7:0]  read_gain_radius;
+    logic [7:0]  read_gain_phase;
+    logic [15:0] read_noise;
 
     always_ff @(posedge pipe_clk) begin
         read_first         <= lead_first;
         read_constellation <= lead_constellation;
         read_gain_radius   <= lead_gain_radius;
         read_gain_phase    <= lead_gain_phase;
+        read_noise         <= lead_noise;
     end
 
     // ========================================================================
@@ -232,6 +235,7 @@ module demap_tracker (
     logic [2:0]  decide_constellation;
     logic [7:0]  decide_gain_radius;
     logic [7:0]  decide_gain_phase;
+    logic [15:0] decide_noise;
     logic [12:0] decide_amplitude;
     logic [11:0] decide_phase;
     logic [2:0]  decide_ring;
@@ -245,6 +249,7 @@ module demap_tracker (
         decide_constellation <= read_constellation;
         decide_gain_radius   <= read_gain_radius;
         decide_gain_phase    <= read_gain_phase;
+        decide_noise         <= read_noise;
         decide_amplitude     <= in_amplitude;
         decide_phase         <= in_phase;
         decide_ring          <= ring;
@@ -269,7 +274,7 @@ module demap_tracker (
     logic [3:0][5:0]    group_points;
     logic [3:0]         pair;
     logic               decide_paired;
-    logic [1:0]         decide_partner;
+    logic               decide_partner_above;
     logic signed [19:0] error_radius [3];
 
     assign decide_group_ring[0] = decide_ring;
@@ -288,15 +293,16 @@ module demap_tracker (
         end
     end
 
-    // The other ring of a close pair is the group above or below
-    assign pair           = ring_pair(decide_constellation);
-    assign decide_paired  = pair[3] & ((decide_ring == pair[2:0]) | (decide_ring == pair[2:0] + 3'd1));
-    assign decide_partner = (decide_ring == pair[2:0]) ? 2'd2 : 2'd1;
+    // The other ring of a close pair is group 2 above or group 1 below
+    assign pair                 = ring_pair(decide_constellation);
+    assign decide_paired        = pair[3] & ((decide_ring == pair[2:0]) | (decide_ring == pair[2:0] + 3'd1));
+    assign decide_partner_above = (decide_ring == pair[2:0]);
 
     logic              align_first;
     logic [2:0]        align_constellation;
     logic [7:0]        align_gain_radius;
     logic [7:0]        align_gain_phase;
+    logic [15:0]       align_noise;
     logic [12:0]       align_amplitude;
     logic [2:0]        align_ring;
     logic [1:0]        align_mode;
@@ -305,7 +311,7 @@ module demap_tracker (
     logic [3:0][5:0]   align_points;
     logic [3:0][12:0]  align_radius;
     logic              align_paired;
-    logic [1:0]        align_partner;
+    logic              align_partner_above;
     logic [2:0][5:0]   align_fraction;
     logic [2:0][19:0]  align_error_radius;
 
@@ -314,6 +320,7 @@ module demap_tracker (
         align_constellation <= decide_constellation;
         align_gain_radius   <= decide_gain_radius;
         align_gain_phase    <= decide_gain_phase;
+        align_noise         <= decide_noise;
         align_amplitude     <= decide_amplitude;
         align_ring          <= decide_ring;
         align_mode          <= decide_mode;
@@ -321,7 +328,7 @@ module demap_tracker (
         align_offset        <= group_offset;
         align_points        <= group_points;
         align_paired        <= decide_paired;
-        align_partner       <= decide_partner;
+        align_partner_above <= decide_partner_above;
         for (int group = 0; group < GROUPS; group++) begin
             align_radius[group] <= decide_radius[group][18:6];
         end
@@ -337,6 +344,7 @@ module demap_tracker (
 
     logic [3:0][5:0] group_guess;
     logic [2:0]      group_radius_open;
+    logic            track_follow;
 
     // A radius error of a quarter of the gap to the next level or more is
     // taken as a wrong decision, and its step is dropped.
@@ -353,6 +361,15 @@ module demap_tracker (
         end
     end
 
+    // The frame's noise code {E, M} compares as {15 - E, M}, which orders
+    // normalized codes by value. A code with M below 2048, zero included,
+    // follows no ring, because its key would rank above its value. The rings
+    // of a close pair share their threshold, so the ring of the radius
+    // decision stands for the decided ring.
+    assign track_follow = align_noise[11]
+                          & ({1'b0, ~align_noise[15:12], align_noise[11:0]}
+                             >= ring_track_noise(align_constellation, align_ring));
+
     logic              nearest_first;
     logic [2:0]        nearest_constellation;
     logic [7:0]        nearest_gain_radius;
@@ -366,10 +383,11 @@ module demap_tracker (
     logic [3:0][5:0]   nearest_points;
     logic [3:0][12:0]  nearest_radius;
     logic              nearest_paired;
-    logic [1:0]        nearest_partner;
+    logic              nearest_partner_above;
     logic [2:0][5:0]   nearest_fraction;
     logic [2:0][19:0]  nearest_error_radius;
     logic [2:0]        nearest_radius_open;
+    logic              nearest_follow;
     logic [3:0][2:0]   nearest_group_ring;
 
     always_ff @(posedge pipe_clk) begin
@@ -386,10 +404,11 @@ module demap_tracker (
         nearest_points        <= align_points;
         nearest_radius        <= align_radius;
         nearest_paired        <= align_paired;
-        nearest_partner       <= align_partner;
+        nearest_partner_above <= align_partner_above;
         nearest_fraction      <= align_fraction;
         nearest_error_radius  <= align_error_radius;
         nearest_radius_open   <= group_radius_open;
+        nearest_follow        <= track_follow;
         nearest_group_ring[0] <= align_ring;
         nearest_group_ring[1] <= align_ring - 3'd1;
         nearest_group_ring[2] <= align_ring + 3'd1;
@@ -461,11 +480,13 @@ module demap_tracker (
     logic [3:0][5:0]   refined_points;
     logic [3:0][12:0]  refined_radius;
     logic              refined_paired;
-    logic [1:0]        refined_partner;
+    logic              refined_partner_above;
     logic [2:0][5:0]   refined_fraction;
     logic [2:0][19:0]  refined_error_radius;
     logic [2:0]        refined_radius_open;
 
+    // A ring that the frame's noise does not let the tracker follow has its
+    // radius gate closed, so its radius step is zero.
     always_ff @(posedge pipe_clk) begin
         refined_first         <= nearest_first;
         refined_constellation <= nearest_constellation;
@@ -481,10 +502,10 @@ module demap_tracker (
         refined_points        <= nearest_points;
         refined_radius        <= nearest_radius;
         refined_paired        <= nearest_paired;
-        refined_partner       <= nearest_partner;
+        refined_partner_above <= nearest_partner_above;
         refined_fraction      <= nearest_fraction;
         refined_error_radius  <= nearest_error_radius;
-        refined_radius_open   <= nearest_radius_open;
+        refined_radius_open   <= nearest_radius_open & {3{nearest_follow}};
     end
 
     assign out_valid         = refined_valid;
@@ -506,31 +527,59 @@ module demap_tracker (
     // Within a close pair the ring whose nearest point is nearer in phase
     // is decided, and the update names the pair's lower ring. A phase error
     // of a quarter of the ring's smallest point gap or more drops the
-    // phase step.
+    // phase step. The phase error carries no bias from noise, so the phase
+    // is followed at every noise scale, except on a constellation of one
+    // ring, whose phase carrier recovery holds.
+    logic              several_rings;
     logic              choose_partner;
-    logic [1:0]        chosen_group;
-    logic [2:0]        chosen_ring;
+    logic [11:0]       partner_delta;
     logic [2:0]        update_ring;
     logic [2:0][17:0]  group_error_phase;
     logic [2:0]        group_phase_open;
+    logic              chosen_radius_open;
+    logic [19:0]       chosen_error_radius;
+    logic              chosen_phase_open;
+    logic [17:0]       chosen_error_phase;
+
+    assign several_rings = ring_count(refined_constellation) != 4'd1;
 
     always_comb begin
         for (int group = 0; group < 3; group++) begin
             logic [17:0] magnitude;
             logic [2:0]  group_ring;
+            logic [8:0]  gate;
             group_ring               = refined_ring + ((group == 2) ? 3'd1 : (group == 1) ? 3'd7 : 3'd0);
+            gate                     = several_rings ? ring_gate_phase(refined_constellation, group_ring) : 9'd0;
             group_error_phase[group] = {refined_delta[group], 6'd0} - {12'd0, refined_fraction[group]};
             magnitude                = group_error_phase[group][17] ? 18'd0 - group_error_phase[group]
                                                                     : group_error_phase[group];
-            group_phase_open[group]  = magnitude < {3'd0, ring_gate_phase(refined_constellation, group_ring), 6'd0};
+            group_phase_open[group]  = magnitude < {3'd0, gate, 6'd0};
         end
     end
 
-    assign choose_partner = refined_paired
-                            & (phase_distance(refined_delta[refined_partner]) < phase_distance(refined_delta[0]));
-    assign chosen_group   = choose_partner ? refined_partner : 2'd0;
-    assign chosen_ring    = refined_ring + ((chosen_group == 2'd2) ? 3'd1 : (chosen_group == 2'd1) ? 3'd7 : 3'd0);
-    assign update_ring    = (refined_paired & (refined_partner == 2'd1)) ? refined_ring - 3'd1 : refined_ring;
+    assign partner_delta  = refined_partner_above ? refined_delta[2] : refined_delta[1];
+    assign choose_partner = refined_paired & (phase_distance(partner_delta) < phase_distance(refined_delta[0]));
+    assign update_ring    = (refined_paired & ~refined_partner_above) ? refined_ring - 3'd1 : refined_ring;
+
+    // Errors and gates of the decided ring
+    always_comb begin
+        if (!choose_partner) begin
+            chosen_radius_open  = refined_radius_open[0];
+            chosen_error_radius = refined_error_radius[0];
+            chosen_phase_open   = group_phase_open[0];
+            chosen_error_phase  = group_error_phase[0];
+        end else if (refined_partner_above) begin
+            chosen_radius_open  = refined_radius_open[2];
+            chosen_error_radius = refined_error_radius[2];
+            chosen_phase_open   = group_phase_open[2];
+            chosen_error_phase  = group_error_phase[2];
+        end else begin
+            chosen_radius_open  = refined_radius_open[1];
+            chosen_error_radius = refined_error_radius[1];
+            chosen_phase_open   = group_phase_open[1];
+            chosen_error_phase  = group_error_phase[1];
+        end
+    end
 
     logic [7:0]         choice_gain_radius;
     logic [7:0]         choice_gain_phase;
@@ -545,10 +594,10 @@ module demap_tracker (
         out_nearest_delta   <= refined_delta[0];
         choice_gain_radius  <= refined_gain_radius;
         choice_gain_phase   <= refined_gain_phase;
-        choice_ring         <= refined_paired ? update_ring : chosen_ring;
+        choice_ring         <= update_ring;
         choice_pair         <= refined_paired;
-        choice_error_radius <= refined_radius_open[chosen_group] ? refined_error_radius[chosen_group] : 20'd0;
-        choice_error_phase  <= group_phase_open[chosen_group] ? signed'(group_error_phase[chosen_group]) : 18'sd0;
+        choice_error_radius <= chosen_radius_open ? chosen_error_radius : 20'd0;
+        choice_error_phase  <= chosen_phase_open ? signed'(chosen_error_phase) : 18'sd0;
     end
 
     // ========================================================================

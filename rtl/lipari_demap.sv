@@ -15,7 +15,7 @@ module lipari_demap #(
     input  logic [11:0]  sym_i,
     input  logic [11:0]  sym_q,
     input  logic [7:0]   sym_modcod,
-    input  logic [11:0]  sym_noise,
+    input  logic [15:0]  sym_noise,
 
     output logic         llr_valid,
     input  logic         llr_ready,
@@ -119,7 +119,7 @@ module lipari_demap #(
     logic            in_restart;
     logic [2:0]      in_constellation;
     logic [3:0]      in_bits;
-    logic [11:0]     in_noise;
+    logic [15:0]     in_noise;
     logic [3:0]      in_clip;
     logic [7:0]      in_gain_radius;
     logic [7:0]      in_gain_phase;

@@ -40,6 +40,18 @@ PHASES = 1 << PHASE_BITS
 # Rings closer than this ratio form a close pair, decided by phase
 CLOSE_PAIR_RATIO = Fraction(105, 100)
 
+# Noise scale code: NOISE = M * 2^-(7 + E), normalized when M >= 2048
+NOISE_EXPONENT_BITS = 4
+NOISE_MANTISSA_BITS = 12
+NOISE_OFFSET = 7
+NOISE_NORMAL = 1 << (NOISE_MANTISSA_BITS - 1)
+NOISE_KEYS = 1 << (NOISE_EXPONENT_BITS + NOISE_MANTISSA_BITS)
+
+# A ring is followed while the radius bias of the noise is at most its
+# radius gate over this share
+TRACK_BIAS_SHARE = 16
+TRACK_SIGMA_GATES = Fraction(5, 4)
+
 
 def pi_fraction(numerator, denominator=1):
     return Fraction(numerator, denominator)
@@ -292,6 +304,58 @@ def radius_gates(constellation):
             gaps.append(radii[high + 1] - radii[high])
         gates.append(min(gaps) // 4 if gaps else 1 << RADIUS_BITS)
     return gates
+
+
+def noise_key(exponent, mantissa):
+    # Unsigned order of the key is value order for normalized codes
+    largest = (1 << NOISE_EXPONENT_BITS) - 1
+    return ((largest - exponent) << NOISE_MANTISSA_BITS) | mantissa
+
+
+def noise_value(exponent, mantissa):
+    return Fraction(mantissa, 1 << (NOISE_OFFSET + exponent))
+
+
+def smallest_noise_code(bound):
+    # Normalized codes rise in value as E falls, then as M rises
+    for exponent in reversed(range(1 << NOISE_EXPONENT_BITS)):
+        mantissa = max(NOISE_NORMAL, math.ceil(bound * (1 << (NOISE_OFFSET + exponent))))
+        if mantissa < 1 << NOISE_MANTISSA_BITS:
+            return exponent, mantissa
+    return None
+
+
+def track_bounds(constellation):
+    # The radius of a noisy symbol is biased up by sigma^2 / (2 R), where
+    # sigma^2 = 2^17 / NOISE amplitude LSBs squared. In R's units that is
+    # 2^28 / (NOISE * R_init), and the first bound is the NOISE that brings
+    # it down to the gate's share, 2^32 / (R_init * GATE_R). Symbols of a
+    # held neighbour that fall inside the gate pull a followed ring towards
+    # it, so sigma must also stay within TRACK_SIGMA_GATES gates, which
+    # gives the second bound, 2^29 / (TRACK_SIGMA_GATES * GATE_R)^2.
+    radii = [initial_radius(ratio, constellation.ratios[-1]) for ratio in constellation.ratios]
+    unit = 1 << RADIUS_FRACTION_BITS
+    bias = Fraction(unit * unit * (1 << 17), 2)
+    spread = unit * unit * (1 << 17)
+    bounds = []
+    for radius, gate in zip(radii, radius_gates(constellation)):
+        bounds.append(max(TRACK_BIAS_SHARE * bias / (radius * gate),
+                          spread / (TRACK_SIGMA_GATES * gate) ** 2))
+    return bounds
+
+
+def track_codes(constellation):
+    # None stands for a ring that is never followed: the only ring of a
+    # constellation, or a bound above every code. A close pair takes the
+    # larger code of its two rings.
+    if len(constellation.ratios) == 1:
+        return [None]
+    codes = [smallest_noise_code(bound) for bound in track_bounds(constellation)]
+    for lower in close_pairs(constellation):
+        pair = codes[lower:lower + 2]
+        shared = None if None in pair else max(pair, key=lambda code: noise_key(*code))
+        codes[lower:lower + 2] = [shared, shared]
+    return codes
 
 
 def phase_gates(constellation):
@@ -551,6 +615,28 @@ def render_ring_gates():
     return lines
 
 
+def render_ring_track_noise():
+    never = NOISE_KEYS
+    width = NOISE_EXPONENT_BITS + NOISE_MANTISSA_BITS + 1
+    lines = sv_section("Noise thresholds of ring tracking")
+    lines += [
+        f"  function automatic logic [{width - 1}:0] ring_track_noise(input logic [2:0] constellation, input logic [2:0] ring);",
+        f"    logic [{width - 1}:0] key;",
+        "    case ({constellation, ring})",
+    ]
+    for constellation in CONSTELLATIONS:
+        for number, code in enumerate(track_codes(constellation)):
+            key = never if code is None else noise_key(*code)
+            lines.append(case_line(f"{{3'd{constellation.ident}, 3'd{number}}}:", f"key = {width}'h{key:05x};", 14))
+    lines += [
+        case_line("default:", f"key = {width}'h{never:05x};", 14),
+        "    endcase",
+        "    return key;",
+        "  endfunction",
+    ]
+    return lines
+
+
 def render_ring_radius():
     lines = sv_section("Ring start radius")
     lines += [
@@ -621,7 +707,8 @@ def render_package():
         "  } modcod_t;",
     ]
     for section in (render_modcod_lookup, render_ring_count, render_ring_points,
-                    render_ring_pair, render_ring_gates, render_ring_radius, render_point_entry):
+                    render_ring_pair, render_ring_gates, render_ring_track_noise, render_ring_radius,
+                    render_point_entry):
         lines += [""] + section()
     lines += ["", "endpackage"]
     return "\n".join(lines) + "\n"
@@ -737,10 +824,47 @@ Rings whose ratios differ by less than 5% form a close pair, read through ``ring
 as the pair's lower ring. The only close pair is marked in the table.
 """
 
+DOC_TRACK = """\
+The tracker follows a ring only in frames whose noise scale is normalized and at least
+the ring's threshold NOISE_TRACK. A code (E in bits 15:12 of ``sym_noise``, M in bits 11:0,
+NOISE = M x 2\\ :sup:`-(7+E)`) is normalized when M is 2048 or more, and is compared as the
+16-bit unsigned key {15 - E, M}, whose order is the order of value for normalized codes. A
+code with M below 2048, zero included, follows no ring. NOISE_TRACK is the smallest
+normalized code whose value reaches the larger of two bounds (``ring_gate_radius`` is
+GATE_R). At 2\\ :sup:`32` / (R\\ :sub:`init` x GATE_R) the upward radius bias of the
+noise is a sixteenth of GATE_R, and at 2\\ :sup:`29` / (1.25 x GATE_R)\\ :sup:`2` the
+noise's standard deviation is 1.25 GATE_R, beyond which symbols of a held neighbouring
+ring pull the followed ring out of its gate. The two rings of a close pair share the larger code of the two.
+A ring is never followed in a constellation of one ring, or where its bound lies above
+the largest code (4095/128). The thresholds are read through ``ring_track_noise`` as
+17-bit keys, in which 0x10000 stands for never and lies above every code.
+"""
+
 DOC_CLOSING = """\
 Ring ratios, labels and phases are those of ETSI EN 302 307-1, clause 5.4 (QPSK, 8PSK,
 16APSK and 32APSK), and ETSI EN 302 307-2, clause 5.4 (64APSK, 128APSK and 256APSK).
 """
+
+
+def track_rows():
+    rows = []
+    for constellation in CONSTELLATIONS:
+        gates = radius_gates(constellation)
+        bounds = track_bounds(constellation)
+        for number, code in enumerate(track_codes(constellation)):
+            row = [str(constellation.ident), constellation.name, str(number), f"{gates[number]:,}"]
+            if len(constellation.ratios) == 1:
+                row.append("none")
+            else:
+                row.append(f"{float(bounds[number]):.4f}")
+            if code is None:
+                row += ["never", "", "", ""]
+            else:
+                exponent, mantissa = code
+                row += [str(exponent), str(mantissa), f"0x{noise_key(exponent, mantissa):04X}",
+                        f"{float(noise_value(exponent, mantissa)):.4f}"]
+            rows.append(row)
+    return rows
 
 
 def render_doc():
@@ -756,6 +880,11 @@ def render_doc():
     out += grid_table(
         ["Id", "Constellation", "Ring", "Ratio", "Points", "R_init", "Point 0 phase (LSB)", "Point 0 phase"],
         ring_rows(),
+    )
+    out += [""] + DOC_TRACK.splitlines() + [""]
+    out += grid_table(
+        ["Id", "Constellation", "Ring", "GATE_R", "Bound", "E", "M", "Key", "NOISE_TRACK"],
+        track_rows(),
     )
     out += [""] + DOC_CLOSING.splitlines()
     return "\n".join(out) + "\n"

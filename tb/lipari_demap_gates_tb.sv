@@ -45,7 +45,7 @@ module lipari_demap_gates_tb;
   logic [11:0]  sym_i;
   logic [11:0]  sym_q;
   logic [7:0]   sym_modcod;
-  logic [11:0]  sym_noise;
+  logic [15:0]  sym_noise;
   logic         llr_valid;
   logic         llr_ready;
   logic [119:0] llr_data;
@@ -308,7 +308,7 @@ module lipari_demap_gates_tb;
     sym_i        = 12'($urandom);
     sym_q        = 12'($urandom);
     sym_modcod   = sof ? code : 8'($urandom);
-    sym_noise    = sof ? 12'd200 : 12'($urandom);
+    sym_noise    = sof ? 16'h1C80 : 16'($urandom);
   endtask
 
   // Symbols outside any frame, which the core ignores

@@ -17,7 +17,7 @@ module lipari_demap_xcheck_tb;
   logic [11:0]  sym_i;
   logic [11:0]  sym_q;
   logic [7:0]   sym_modcod;
-  logic [11:0]  sym_noise;
+  logic [15:0]  sym_noise;
   logic         llr_valid;
   logic         llr_ready;
   logic [119:0] llr_data;

@@ -50,7 +50,7 @@ module scan_shift_tb;
     .sym_sof    (1'b0),
     .sym_i      (12'd0),
     .sym_q      (12'd0),
-    .sym_noise  (12'd0),
+    .sym_noise  (16'd0),
     .sym_modcod (8'd0),
     .llr_ready  (1'b1),
     .llr_valid  (),
