@@ -289,7 +289,7 @@ package demap_modcod_pkg;
   endfunction
 
   // ==========================================================================
-  // Noise thresholds of ring tracking
+  // Noise thresholds of radius tracking
   // ==========================================================================
   function automatic logic [16:0] ring_track_noise(input logic [2:0] constellation, input logic [2:0] ring);
     logic [16:0] key;
@@ -297,30 +297,68 @@ package demap_modcod_pkg;
       {3'd0, 3'd0}:  key = 17'h10000;
       {3'd1, 3'd0}:  key = 17'h10000;
       {3'd2, 3'd0}:  key = 17'h0cc1b;
-      {3'd2, 3'd1}:  key = 17'h0af5f;
+      {3'd2, 3'd1}:  key = 17'h0c94e;
       {3'd3, 3'd0}:  key = 17'h0cb84;
-      {3'd3, 3'd1}:  key = 17'h0b815;
+      {3'd3, 3'd1}:  key = 17'h0ca4a;
       {3'd4, 3'd0}:  key = 17'h0e9e6;
-      {3'd4, 3'd1}:  key = 17'h0cdf0;
-      {3'd4, 3'd2}:  key = 17'h0bb60;
-      {3'd5, 3'd0}:  key = 17'h0eba0;
-      {3'd5, 3'd1}:  key = 17'h0dcf5;
-      {3'd5, 3'd2}:  key = 17'h0d948;
-      {3'd5, 3'd3}:  key = 17'h0c8a8;
-      {3'd6, 3'd0}:  key = 17'h0ed60;
-      {3'd6, 3'd1}:  key = 17'h0f96d;
-      {3'd6, 3'd2}:  key = 17'h0f96d;
-      {3'd6, 3'd3}:  key = 17'h0e9a8;
-      {3'd6, 3'd4}:  key = 17'h0e9a8;
-      {3'd6, 3'd5}:  key = 17'h0cab6;
-      {3'd7, 3'd0}:  key = 17'h10000;
-      {3'd7, 3'd1}:  key = 17'h0fcbc;
-      {3'd7, 3'd2}:  key = 17'h0fd8f;
-      {3'd7, 3'd3}:  key = 17'h0fd8f;
-      {3'd7, 3'd4}:  key = 17'h0fceb;
-      {3'd7, 3'd5}:  key = 17'h0fa1c;
-      {3'd7, 3'd6}:  key = 17'h0ec9e;
-      {3'd7, 3'd7}:  key = 17'h0d86f;
+      {3'd4, 3'd1}:  key = 17'h0e8e4;
+      {3'd4, 3'd2}:  key = 17'h0da32;
+      {3'd5, 3'd0}:  key = 17'h0faeb;
+      {3'd5, 3'd1}:  key = 17'h0fbfc;
+      {3'd5, 3'd2}:  key = 17'h0fbfc;
+      {3'd5, 3'd3}:  key = 17'h0eb2d;
+      {3'd6, 3'd0}:  key = 17'h0ff75;
+      {3'd6, 3'd1}:  key = 17'h0ffff;
+      {3'd6, 3'd2}:  key = 17'h0ffff;
+      {3'd6, 3'd3}:  key = 17'h0ffff;
+      {3'd6, 3'd4}:  key = 17'h0ffff;
+      {3'd6, 3'd5}:  key = 17'h0edd5;
+      {3'd7, 3'd0}:  key = 17'h0ffff;
+      {3'd7, 3'd1}:  key = 17'h0ffff;
+      {3'd7, 3'd2}:  key = 17'h0ffff;
+      {3'd7, 3'd3}:  key = 17'h0ffff;
+      {3'd7, 3'd4}:  key = 17'h0ffff;
+      {3'd7, 3'd5}:  key = 17'h0ffff;
+      {3'd7, 3'd6}:  key = 17'h0ffff;
+      {3'd7, 3'd7}:  key = 17'h0fae4;
+      default:       key = 17'h10000;
+    endcase
+    return key;
+  endfunction
+
+  // ==========================================================================
+  // Noise thresholds of phase tracking
+  // ==========================================================================
+  function automatic logic [16:0] ring_track_phase(input logic [2:0] constellation, input logic [2:0] ring);
+    logic [16:0] key;
+    case ({constellation, ring})
+      {3'd0, 3'd0}:  key = 17'h10000;
+      {3'd1, 3'd0}:  key = 17'h10000;
+      {3'd2, 3'd0}:  key = 17'h0ab93;
+      {3'd2, 3'd1}:  key = 17'h0aa95;
+      {3'd3, 3'd0}:  key = 17'h0a97a;
+      {3'd3, 3'd1}:  key = 17'h0aa95;
+      {3'd4, 3'd0}:  key = 17'h0c819;
+      {3'd4, 3'd1}:  key = 17'h0c91c;
+      {3'd4, 3'd2}:  key = 17'h0b955;
+      {3'd5, 3'd0}:  key = 17'h0f91a;
+      {3'd5, 3'd1}:  key = 17'h0da4d;
+      {3'd5, 3'd2}:  key = 17'h0c9d7;
+      {3'd5, 3'd3}:  key = 17'h0b955;
+      {3'd6, 3'd0}:  key = 17'h0f9ae;
+      {3'd6, 3'd1}:  key = 17'h0e9de;
+      {3'd6, 3'd2}:  key = 17'h0e867;
+      {3'd6, 3'd3}:  key = 17'h0eca4;
+      {3'd6, 3'd4}:  key = 17'h0eca4;
+      {3'd6, 3'd5}:  key = 17'h0ebf2;
+      {3'd7, 3'd0}:  key = 17'h0ffff;
+      {3'd7, 3'd1}:  key = 17'h0ffff;
+      {3'd7, 3'd2}:  key = 17'h0ffff;
+      {3'd7, 3'd3}:  key = 17'h0fb39;
+      {3'd7, 3'd4}:  key = 17'h0efa6;
+      {3'd7, 3'd5}:  key = 17'h0eb1d;
+      {3'd7, 3'd6}:  key = 17'h0df76;
+      {3'd7, 3'd7}:  key = 17'h0d955;
       default:       key = 17'h10000;
     endcase
     return key;

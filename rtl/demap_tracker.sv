@@ -345,6 +345,7 @@ module demap_tracker (
     logic [3:0][5:0] group_guess;
     logic [2:0]      group_radius_open;
     logic            track_follow;
+    logic            phase_follow;
 
     // A radius error of a quarter of the gap to the next level or more is
     // taken as a wrong decision, and its step is dropped.
@@ -364,11 +365,14 @@ module demap_tracker (
     // The frame's noise code {E, M} compares as {15 - E, M}, which orders
     // normalized codes by value. A code with M below 2048, zero included,
     // follows no ring, because its key would rank above its value. The rings
-    // of a close pair share their threshold, so the ring of the radius
+    // of a close pair share their thresholds, so the ring of the radius
     // decision stands for the decided ring.
     assign track_follow = align_noise[11]
                           & ({1'b0, ~align_noise[15:12], align_noise[11:0]}
                              >= ring_track_noise(align_constellation, align_ring));
+    assign phase_follow = align_noise[11]
+                          & ({1'b0, ~align_noise[15:12], align_noise[11:0]}
+                             >= ring_track_phase(align_constellation, align_ring));
 
     logic              nearest_first;
     logic [2:0]        nearest_constellation;
@@ -388,6 +392,7 @@ module demap_tracker (
     logic [2:0][19:0]  nearest_error_radius;
     logic [2:0]        nearest_radius_open;
     logic              nearest_follow;
+    logic              nearest_phase_follow;
     logic [3:0][2:0]   nearest_group_ring;
 
     always_ff @(posedge pipe_clk) begin
@@ -409,6 +414,7 @@ module demap_tracker (
         nearest_error_radius  <= align_error_radius;
         nearest_radius_open   <= group_radius_open;
         nearest_follow        <= track_follow;
+        nearest_phase_follow  <= phase_follow;
         nearest_group_ring[0] <= align_ring;
         nearest_group_ring[1] <= align_ring - 3'd1;
         nearest_group_ring[2] <= align_ring + 3'd1;
@@ -484,9 +490,10 @@ module demap_tracker (
     logic [2:0][5:0]   refined_fraction;
     logic [2:0][19:0]  refined_error_radius;
     logic [2:0]        refined_radius_open;
+    logic              refined_phase_follow;
 
     // A ring that the frame's noise does not let the tracker follow has its
-    // radius gate closed, so its radius step is zero.
+    // gate closed, so its step is zero.
     always_ff @(posedge pipe_clk) begin
         refined_first         <= nearest_first;
         refined_constellation <= nearest_constellation;
@@ -506,6 +513,7 @@ module demap_tracker (
         refined_fraction      <= nearest_fraction;
         refined_error_radius  <= nearest_error_radius;
         refined_radius_open   <= nearest_radius_open & {3{nearest_follow}};
+        refined_phase_follow  <= nearest_phase_follow;
     end
 
     assign out_valid         = refined_valid;
@@ -527,10 +535,7 @@ module demap_tracker (
     // Within a close pair the ring whose nearest point is nearer in phase
     // is decided, and the update names the pair's lower ring. A phase error
     // of a quarter of the ring's smallest point gap or more drops the
-    // phase step. The phase error carries no bias from noise, so the phase
-    // is followed at every noise scale, except on a constellation of one
-    // ring, whose phase carrier recovery holds.
-    logic              several_rings;
+    // phase step.
     logic              choose_partner;
     logic [11:0]       partner_delta;
     logic [2:0]        update_ring;
@@ -541,15 +546,13 @@ module demap_tracker (
     logic              chosen_phase_open;
     logic [17:0]       chosen_error_phase;
 
-    assign several_rings = ring_count(refined_constellation) != 4'd1;
-
     always_comb begin
         for (int group = 0; group < 3; group++) begin
             logic [17:0] magnitude;
             logic [2:0]  group_ring;
             logic [8:0]  gate;
             group_ring               = refined_ring + ((group == 2) ? 3'd1 : (group == 1) ? 3'd7 : 3'd0);
-            gate                     = several_rings ? ring_gate_phase(refined_constellation, group_ring) : 9'd0;
+            gate                     = refined_phase_follow ? ring_gate_phase(refined_constellation, group_ring) : 9'd0;
             group_error_phase[group] = {refined_delta[group], 6'd0} - {12'd0, refined_fraction[group]};
             magnitude                = group_error_phase[group][17] ? 18'd0 - group_error_phase[group]
                                                                     : group_error_phase[group];

@@ -50,7 +50,8 @@ NOISE_KEYS = 1 << (NOISE_EXPONENT_BITS + NOISE_MANTISSA_BITS)
 # A ring is followed while the radius bias of the noise is at most its
 # radius gate over this share
 TRACK_BIAS_SHARE = 16
-TRACK_SIGMA_GATES = Fraction(5, 4)
+TRACK_SIGMA_GATES = Fraction(11, 20)
+TRACK_PHASE_GATES = Fraction(27, 20)
 
 
 def pi_fraction(numerator, denominator=1):
@@ -317,19 +318,21 @@ def noise_value(exponent, mantissa):
 
 
 def smallest_noise_code(bound):
-    # Normalized codes rise in value as E falls, then as M rises
+    # Normalized codes rise in value as E falls, then as M rises. A bound
+    # above every code takes the largest, which the header decoder sends for
+    # light noise, so that every ring is followed there.
     for exponent in reversed(range(1 << NOISE_EXPONENT_BITS)):
         mantissa = max(NOISE_NORMAL, math.ceil(bound * (1 << (NOISE_OFFSET + exponent))))
         if mantissa < 1 << NOISE_MANTISSA_BITS:
             return exponent, mantissa
-    return None
+    return 0, (1 << NOISE_MANTISSA_BITS) - 1
 
 
 def track_bounds(constellation):
     # The radius of a noisy symbol is biased up by sigma^2 / (2 R), where
     # sigma^2 = 2^17 / NOISE amplitude LSBs squared. In R's units that is
     # 2^28 / (NOISE * R_init), and the first bound is the NOISE that brings
-    # it down to the gate's share, 2^32 / (R_init * GATE_R). Symbols of a
+    # it down to the gate's share, 2^33 / (R_init * GATE_R). Symbols of a
     # held neighbour that fall inside the gate pull a followed ring towards
     # it, so sigma must also stay within TRACK_SIGMA_GATES gates, which
     # gives the second bound, 2^29 / (TRACK_SIGMA_GATES * GATE_R)^2.
@@ -345,17 +348,38 @@ def track_bounds(constellation):
 
 
 def track_codes(constellation):
+    return shared_codes(constellation, track_bounds(constellation))
+
+
+def phase_bounds(constellation):
+    # The phase of a noisy symbol spreads by sigma / R radians. The bound is
+    # the NOISE at which that spread is TRACK_PHASE_GATES phase gates:
+    # 2^17 / (TRACK_PHASE_GATES * R * GATE_P)^2, R in amplitude LSBs and
+    # GATE_P in radians.
+    radii = [initial_radius(ratio, constellation.ratios[-1]) for ratio in constellation.ratios]
+    bounds = []
+    for radius, gate in zip(radii, phase_gates(constellation)):
+        spread = float(TRACK_PHASE_GATES) * radius / (1 << RADIUS_FRACTION_BITS) * gate * 2 * math.pi / PHASES
+        bounds.append((1 << 17) / spread ** 2)
+    return bounds
+
+
+def shared_codes(constellation, bounds):
     # None stands for a ring that is never followed: the only ring of a
     # constellation, or a bound above every code. A close pair takes the
     # larger code of its two rings.
     if len(constellation.ratios) == 1:
         return [None]
-    codes = [smallest_noise_code(bound) for bound in track_bounds(constellation)]
+    codes = [smallest_noise_code(bound) for bound in bounds]
     for lower in close_pairs(constellation):
         pair = codes[lower:lower + 2]
         shared = None if None in pair else max(pair, key=lambda code: noise_key(*code))
         codes[lower:lower + 2] = [shared, shared]
     return codes
+
+
+def phase_codes(constellation):
+    return shared_codes(constellation, phase_bounds(constellation))
 
 
 def phase_gates(constellation):
@@ -616,16 +640,24 @@ def render_ring_gates():
 
 
 def render_ring_track_noise():
+    return render_track_table("Noise thresholds of radius tracking", "ring_track_noise", track_codes)
+
+
+def render_ring_track_phase():
+    return render_track_table("Noise thresholds of phase tracking", "ring_track_phase", phase_codes)
+
+
+def render_track_table(title, name, codes_of):
     never = NOISE_KEYS
     width = NOISE_EXPONENT_BITS + NOISE_MANTISSA_BITS + 1
-    lines = sv_section("Noise thresholds of ring tracking")
+    lines = sv_section(title)
     lines += [
-        f"  function automatic logic [{width - 1}:0] ring_track_noise(input logic [2:0] constellation, input logic [2:0] ring);",
+        f"  function automatic logic [{width - 1}:0] {name}(input logic [2:0] constellation, input logic [2:0] ring);",
         f"    logic [{width - 1}:0] key;",
         "    case ({constellation, ring})",
     ]
     for constellation in CONSTELLATIONS:
-        for number, code in enumerate(track_codes(constellation)):
+        for number, code in enumerate(codes_of(constellation)):
             key = never if code is None else noise_key(*code)
             lines.append(case_line(f"{{3'd{constellation.ident}, 3'd{number}}}:", f"key = {width}'h{key:05x};", 14))
     lines += [
@@ -707,7 +739,8 @@ def render_package():
         "  } modcod_t;",
     ]
     for section in (render_modcod_lookup, render_ring_count, render_ring_points,
-                    render_ring_pair, render_ring_gates, render_ring_track_noise, render_ring_radius,
+                    render_ring_pair, render_ring_gates, render_ring_track_noise, render_ring_track_phase,
+                    render_ring_radius,
                     render_point_entry):
         lines += [""] + section()
     lines += ["", "endpackage"]
@@ -831,13 +864,22 @@ NOISE = M x 2\\ :sup:`-(7+E)`) is normalized when M is 2048 or more, and is comp
 16-bit unsigned key {15 - E, M}, whose order is the order of value for normalized codes. A
 code with M below 2048, zero included, follows no ring. NOISE_TRACK is the smallest
 normalized code whose value reaches the larger of two bounds (``ring_gate_radius`` is
-GATE_R). At 2\\ :sup:`32` / (R\\ :sub:`init` x GATE_R) the upward radius bias of the
-noise is a sixteenth of GATE_R, and at 2\\ :sup:`29` / (1.25 x GATE_R)\\ :sup:`2` the
+GATE_R). At 2\\ :sup:`33` / (R\\ :sub:`init` x GATE_R) the upward radius bias of the
+noise is a thirty-second of GATE_R, and at 2\\ :sup:`29` / (1.25 x GATE_R)\\ :sup:`2` the
 noise's standard deviation is 1.25 GATE_R, beyond which symbols of a held neighbouring
 ring pull the followed ring out of its gate. The two rings of a close pair share the larger code of the two.
-A ring is never followed in a constellation of one ring, or where its bound lies above
-the largest code (4095/128). The thresholds are read through ``ring_track_noise`` as
+A ring is never followed in a constellation of one ring. Where its bound lies above the
+largest code (4095/128), the largest code is its threshold. The thresholds are read through ``ring_track_noise`` as
 17-bit keys, in which 0x10000 stands for never and lies above every code.
+"""
+
+DOC_PHASE = """\
+The phase of a ring is followed in frames whose noise scale is normalized and at least
+the ring's threshold NOISE_PHASE, compared by the same key. NOISE_PHASE is the smallest
+normalized code at or above 2\\ :sup:`17` / (1.35 x R x GATE_P)\\ :sup:`2`, R in
+amplitude LSBs and GATE_P (``ring_gate_phase``) in radians, at which the phase spread of
+the noise, sigma / R, is 1.35 phase gates. The thresholds are read through
+``ring_track_phase``, and a close pair and the never entries are treated as for the radius.
 """
 
 DOC_CLOSING = """\
@@ -846,12 +888,12 @@ Ring ratios, labels and phases are those of ETSI EN 302 307-1, clause 5.4 (QPSK,
 """
 
 
-def track_rows():
+def track_rows(gates_of=radius_gates, bounds_of=track_bounds, codes_of=track_codes):
     rows = []
     for constellation in CONSTELLATIONS:
-        gates = radius_gates(constellation)
-        bounds = track_bounds(constellation)
-        for number, code in enumerate(track_codes(constellation)):
+        gates = gates_of(constellation)
+        bounds = bounds_of(constellation)
+        for number, code in enumerate(codes_of(constellation)):
             row = [str(constellation.ident), constellation.name, str(number), f"{gates[number]:,}"]
             if len(constellation.ratios) == 1:
                 row.append("none")
@@ -885,6 +927,11 @@ def render_doc():
     out += grid_table(
         ["Id", "Constellation", "Ring", "GATE_R", "Bound", "E", "M", "Key", "NOISE_TRACK"],
         track_rows(),
+    )
+    out += [""] + DOC_PHASE.splitlines() + [""]
+    out += grid_table(
+        ["Id", "Constellation", "Ring", "GATE_P", "Bound", "E", "M", "Key", "NOISE_PHASE"],
+        track_rows(phase_gates, phase_bounds, phase_codes),
     )
     out += [""] + DOC_CLOSING.splitlines()
     return "\n".join(out) + "\n"
