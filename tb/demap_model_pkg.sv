@@ -16,6 +16,9 @@ package demap_model_pkg;
   localparam int     WORD_LLRS      = 24;
   localparam longint RADIUS_MAX     = (64'd1 << 19) - 1;
   localparam longint DISTANCE_MAX   = (64'd1 << 20) - 1;
+  localparam longint WINDOW_MAX     = (64'd1 << 18) - 1;
+  localparam longint PHASE_MASK     = (64'd1 << 18) - 1;
+  localparam int     NEVER_TRACKED  = 1 << 16;
 
   // ==========================================================================
   // Integer arithmetic
@@ -39,6 +42,83 @@ package demap_model_pkg;
 
   function automatic longint min2(longint a, longint b);
     return (a < b) ? a : b;
+  endfunction
+
+  // ==========================================================================
+  // Noise scale code
+  // ==========================================================================
+
+  function automatic int noise_exponent(int code);
+    return (code >> 12) & 15;
+  endfunction
+
+  function automatic int noise_mantissa(int code);
+    return code & 4095;
+  endfunction
+
+  // {15 - E, M}, which orders normalized codes by value
+  function automatic int noise_key(int code);
+    return ((15 - noise_exponent(code)) << 12) | noise_mantissa(code);
+  endfunction
+
+  function automatic bit noise_normal(int code);
+    return noise_mantissa(code) >= 2048;
+  endfunction
+
+  // The code as the block samples it: M doubled and E raised until M has
+  // its top bit, E reaches 15 or M is zero
+  function automatic int noise_normalized(int code);
+    int exponent;
+    int mantissa;
+    exponent = noise_exponent(code);
+    mantissa = noise_mantissa(code);
+    while (mantissa != 0 && mantissa < 2048 && exponent < 15) begin
+      mantissa = 2 * mantissa;
+      exponent++;
+    end
+    return (exponent << 12) | mantissa;
+  endfunction
+
+  // Key of the smallest normalized code whose value M * 2^-(7 + E) reaches
+  // both 2^32 / (radius * gate) and 2^29 / (0.55 gate)^2, or of the largest
+  // code where that lies above it. The mantissa bounds are
+  // ceil(2^(39 + E) / (radius * gate)) and ceil(400 * 2^(36 + E) / (121 gate^2)).
+  function automatic int track_threshold(longint radius, longint gate);
+    longint bias;
+    longint spread;
+    longint mantissa;
+    bias   = radius * gate;
+    spread = 121 * gate * gate;
+    for (int exponent = 15; exponent >= 0; exponent--) begin
+      mantissa = 2048;
+      if (((64'd1 << (39 + exponent)) + bias - 1) / bias > mantissa)
+        mantissa = ((64'd1 << (39 + exponent)) + bias - 1) / bias;
+      if ((400 * (64'd1 << (36 + exponent)) + spread - 1) / spread > mantissa)
+        mantissa = (400 * (64'd1 << (36 + exponent)) + spread - 1) / spread;
+      if (mantissa <= 4095)
+        return noise_key((exponent << 12) | int'(mantissa));
+    end
+    return noise_key(16'h0FFF);
+  endfunction
+
+  // Key of the smallest normalized code at or above 2^17 / (1.35 R GATE_P)^2,
+  // R in amplitude LSBs and GATE_P in radians, or of the largest code where
+  // that lies above it. The bound is a double taken in the operation order of the
+  // MODCOD generator, so that a bound lying on a code rounds the same way.
+  function automatic int phase_threshold(longint radius, longint gate);
+    real    spread;
+    real    bound;
+    real    scaled;
+    longint mantissa;
+    spread = 1.35 * real'(radius) / 64.0 * real'(gate) * 2.0 * 3.141592653589793 / 4096.0;
+    bound  = 131072.0 / (spread * spread);
+    for (int exponent = 15; exponent >= 0; exponent--) begin
+      scaled   = $ceil(bound * real'(64'd1 << (7 + exponent)));
+      mantissa = (scaled > 2048.0) ? longint'(scaled) : 2048;
+      if (mantissa <= 4095)
+        return noise_key((exponent << 12) | int'(mantissa));
+    end
+    return noise_key(16'h0FFF);
   endfunction
 
   function automatic longint atan_step(int i);
@@ -130,18 +210,18 @@ package demap_model_pkg;
       if (y >= 0) begin
         x_next = x + (y >>> i);
         y_next = y - (x >>> i);
-        z      = modulo(z + atan_step(i), 65536);
+        z      = (z + atan_step(i)) & 65535;
       end else begin
         x_next = x - (y >>> i);
         y_next = y + (x >>> i);
-        z      = modulo(z - atan_step(i), 65536);
+        z      = (z - atan_step(i)) & 65535;
       end
       x = x_next;
       y = y_next;
     end
 
     amplitude = int'(min2(8191, (x + 2) >>> 2));
-    theta     = int'(modulo((z + 8) >>> 4, 4096));
+    theta     = int'(((z + 8) >>> 4) & 4095);
   endfunction
 
   // ==========================================================================
@@ -219,12 +299,16 @@ package demap_model_pkg;
     longint symbols_ignored;
 
     // Tables
-    int sine [256];
-    int ring_total [8];
-    int ring_size [8][8];
-    int label_table [8][8][64];
-    int phase_table [8][8][64];
-    int pair_lower [8];
+    int     sine [256];
+    int     ring_total [8];
+    int     ring_size [8][8];
+    int     label_table [8][8][64];
+    int     phase_table [8][8][64];
+    int     pair_lower [8];
+    longint gate_radius [8][8];
+    longint gate_phase [8][8];
+    int     track_key [8][8];
+    int     phase_key [8][8];
 
     function new();
       tracker_only = 0;
@@ -242,8 +326,71 @@ package demap_model_pkg;
             phase_table[c][r][p] = point_phase(c, r, p);
           end
         end
+        radius_gates(c);
+        phase_gates(c);
+        for (int r = 0; r < 8; r++) begin
+          track_key[c][r] = (ring_total[c] < 2 || r >= ring_total[c]) ? NEVER_TRACKED
+                            : track_threshold(radius_init(c, r), gate_radius[c][r]);
+          phase_key[c][r] = (ring_total[c] < 2 || r >= ring_total[c]) ? NEVER_TRACKED
+                            : phase_threshold(radius_init(c, r), gate_phase[c][r]);
+        end
+        if (pair_lower[c] >= 0) begin
+          if (track_key[c][pair_lower[c]] < track_key[c][pair_lower[c] + 1])
+            track_key[c][pair_lower[c]] = track_key[c][pair_lower[c] + 1];
+          track_key[c][pair_lower[c] + 1] = track_key[c][pair_lower[c]];
+          if (phase_key[c][pair_lower[c]] < phase_key[c][pair_lower[c] + 1])
+            phase_key[c][pair_lower[c]] = phase_key[c][pair_lower[c] + 1];
+          phase_key[c][pair_lower[c] + 1] = phase_key[c][pair_lower[c]];
+        end
       end
       reset();
+    endfunction
+
+    // A quarter of the smaller start-radius gap to the neighbouring levels,
+    // a close pair being one level, and 2^19 for a ring with no neighbour
+    function void radius_gates(int constellation);
+      int     low;
+      int     high;
+      longint gap;
+      for (int r = 0; r < 8; r++) begin
+        gate_radius[constellation][r] = 0;
+        if (r >= ring_total[constellation])
+          continue;
+        low  = r;
+        high = r;
+        if (pair_lower[constellation] >= 0 && (r == pair_lower[constellation] || r == pair_lower[constellation] + 1)) begin
+          low  = pair_lower[constellation];
+          high = pair_lower[constellation] + 1;
+        end
+        gap = -1;
+        if (low > 0)
+          gap = radius_init(constellation, low) - radius_init(constellation, low - 1);
+        if (high < ring_total[constellation] - 1)
+          if (gap < 0 || radius_init(constellation, high + 1) - radius_init(constellation, high) < gap)
+            gap = radius_init(constellation, high + 1) - radius_init(constellation, high);
+        gate_radius[constellation][r] = (gap < 0) ? (64'd1 << 19) : gap / 4;
+      end
+    endfunction
+
+    // A quarter of the smallest phase gap between neighbouring points of
+    // each ring, the points being listed in increasing phase
+    function void phase_gates(int constellation);
+      int count;
+      int gap;
+      int step;
+      for (int r = 0; r < 8; r++) begin
+        gate_phase[constellation][r] = 0;
+        if (r >= ring_total[constellation])
+          continue;
+        count = ring_size[constellation][r];
+        gap   = 4096;
+        for (int p = 0; p < count; p++) begin
+          step = (phase_table[constellation][r][(p + 1) % count] - phase_table[constellation][r][p]) & 4095;
+          if (step < gap)
+            gap = step;
+        end
+        gate_phase[constellation][r] = gap / 4;
+      end
     endfunction
 
     function void reset();
@@ -277,6 +424,14 @@ package demap_model_pkg;
       twin.frames_unsupported  = frames_unsupported;
       twin.symbols_ignored     = symbols_ignored;
       return twin;
+    endfunction
+
+    // Whether label was a valid candidate of the last symbol
+    function bit has_candidate(int label);
+      for (int c = 0; c < CANDIDATES; c++)
+        if (symbol_valid[c] && symbol_label[c] == label)
+          return 1;
+      return 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -315,8 +470,10 @@ package demap_model_pkg;
         open_frame.number        = next_number++;
         open_frame.code            = {code[7:1], 1'b0};
         open_frame.entry           = entry;
-        open_frame.noise           = noise;
+        open_frame.noise           = noise_normalized(noise);
         open_frame.clip            = int'(clip_word[4 * int'(entry.order_class) +: 4]);
+        if (noise_mantissa(noise) == 0)
+          open_frame.clip = 0;
         open_frame.gain_radius     = int'(gain_word[7:0]);
         open_frame.gain_phase      = int'(gain_word[15:8]);
         open_frame.rows            = int'(entry.frame_symbols);
@@ -364,14 +521,14 @@ package demap_model_pkg;
             radius[ring] = 0;
           if (radius[ring] > RADIUS_MAX)
             radius[ring] = RADIUS_MAX;
-          correction[ring] = modulo(correction[ring] + update.phase_step, 1 << 18);
+          correction[ring] = (correction[ring] + update.phase_step) & PHASE_MASK;
         end
       end
     endfunction
 
     // Phase error from point index of the ring, in whole LSBs
     function int phase_error(int constellation, int ring, int theta, int index);
-      return int'(as_signed(modulo(theta - (correction[ring] >>> 6) - phase_table[constellation][ring][index], 4096), 12));
+      return int'(as_signed((theta - (correction[ring] >>> 6) - phase_table[constellation][ring][index]) & 4095, 12));
     endfunction
 
     // Nearest point in phase, searched within one index of the evenly
@@ -385,7 +542,7 @@ package demap_model_pkg;
       int     error;
       int     best_error;
       count  = ring_size[constellation][ring];
-      offset = modulo(theta - (correction[ring] >>> 6) - phase_table[constellation][ring][0], 4096);
+      offset = (theta - (correction[ring] >>> 6) - phase_table[constellation][ring][0]) & 4095;
       guess  = int'(modulo((offset * count + 2048) >>> 12, count));
       best   = guess;
       best_error = phase_error(constellation, ring, theta, guess);
@@ -406,7 +563,7 @@ package demap_model_pkg;
     // Candidate distance
     // ------------------------------------------------------------------------
 
-    function longint distance(int amplitude, int theta, int ring, int psi);
+    function longint distance(int amplitude, int theta, int ring, int psi, int exponent);
       longint delta;
       longint index;
       longint half_chord;
@@ -415,14 +572,14 @@ package demap_model_pkg;
       longint radial;
       longint product;
 
-      delta          = as_signed(modulo(theta - (correction[ring] >>> 6) - psi, 4096), 12);
+      delta          = as_signed((theta - (correction[ring] >>> 6) - psi) & 4095, 12);
       index          = min2((delta < 0) ? -delta : delta, 2047) >>> 3;
       half_chord     = sine[index];
       chord_square   = (half_chord * half_chord) >>> 11;
       ring_amplitude = radius[ring] >>> 6;
       radial         = amplitude - ring_amplitude;
       product        = (amplitude * ring_amplitude) >>> 10;
-      return min2(DISTANCE_MAX, (radial * radial + ((product * chord_square) >>> 1)) >>> 4);
+      return min2(DISTANCE_MAX, (radial * radial + ((product * chord_square) >>> 1)) >>> (4 + exponent));
     endfunction
 
     // ------------------------------------------------------------------------
@@ -462,11 +619,25 @@ package demap_model_pkg;
       int     other_error;
       bit     pair_below;
       bit     pair_above;
+      int     exponent;
+      longint mantissa;
+      int     noise;
+      int     clip;
+      int     row;
+      modcod_t entry;
 
-      constellation = int'(open_frame.entry.constellation);
+      // Frame fields are read once, since each access through the handle
+      // costs the simulator a reference count
+      entry         = open_frame.entry;
+      noise         = open_frame.noise;
+      clip          = open_frame.clip;
+      row           = open_frame.captured;
+      constellation = int'(entry.constellation);
       rings         = ring_total[constellation];
-      bits          = int'(open_frame.entry.bits);
+      bits          = int'(entry.bits);
       lower         = pair_lower[constellation];
+      exponent      = noise_exponent(noise);
+      mantissa      = noise_mantissa(noise);
 
       polar(sample_i, sample_q, amplitude, theta);
       land_updates(cycle);
@@ -515,7 +686,7 @@ package demap_model_pkg;
               index    = int'(modulo(nearest + offset, count));
               valid[c] = 1;
               label[c] = label_table[constellation][ring][index];
-              cost[c]  = distance(amplitude, theta, ring, phase_table[constellation][ring][index]);
+              cost[c]  = distance(amplitude, theta, ring, phase_table[constellation][ring][index], exponent);
             end
           end
         end
@@ -526,10 +697,10 @@ package demap_model_pkg;
           if (valid[c] && (best < 0 || cost[c] < cost[best]))
             best = c;
 
-        if (open_frame.noise == 0)
+        if (mantissa == 0)
           threshold = DISTANCE_MAX;
         else
-          threshold = (longint'(open_frame.clip) << 14) / open_frame.noise;
+          threshold = min2(WINDOW_MAX, (longint'(clip) << 21) / mantissa);
 
         for (int b = 0; b < bits; b++) begin
           own         = (label[best] >> (bits - 1 - b)) & 1;
@@ -539,10 +710,10 @@ package demap_model_pkg;
               if (nearest_gap < 0 || cost[c] - cost[best] < nearest_gap)
                 nearest_gap = cost[c] - cost[best];
           if (nearest_gap < 0)
-            magnitude = open_frame.clip;
+            magnitude = clip;
           else
-            magnitude = min2(open_frame.clip, (nearest_gap * open_frame.noise + 8192) >>> 14);
-          position = llr_position(open_frame.entry, open_frame.captured, b);
+            magnitude = min2(clip, (nearest_gap * mantissa + (64'd1 << 20)) >>> 21);
+          position = llr_position(entry, row, b);
           open_frame.llr[position] = byte'((own != 0) ? -magnitude : magnitude);
           symbol_llr[b]            = int'((own != 0) ? -magnitude : magnitude);
         end
@@ -566,13 +737,20 @@ package demap_model_pkg;
       end
 
       // Tracker update, from the decision state. An error of a quarter of
-      // the gap to the next level or point, or more, drops that step.
+      // the gap to the next level or point, or more, drops that step. The
+      // radius and the phase each move only in frames whose normalized code
+      // reaches the ring's threshold for it, which a constellation of one
+      // ring never does.
       psi          = phase_table[constellation][updated][centre];
       error_radius = scaled - radius[updated];
-      error_phase  = as_signed(modulo((longint'(theta) << 6) - correction[updated] - (longint'(psi) << 6), 1 << 18), 18);
-      if ((error_radius < 0 ? -error_radius : error_radius) >= longint'(ring_gate_radius(3'(constellation), 3'(updated))))
+      error_phase  = as_signed(((longint'(theta) << 6) - correction[updated] - (longint'(psi) << 6)) & PHASE_MASK, 18);
+      if ((error_radius < 0 ? -error_radius : error_radius) >= gate_radius[constellation][updated])
+        error_radius = 0;
+      if (!noise_normal(noise) || noise_key(noise) < track_key[constellation][updated])
         error_radius = 0;
       if ((error_phase < 0 ? -error_phase : error_phase) >= (longint'(ring_gate_phase(3'(constellation), 3'(updated))) << 6))
+        error_phase = 0;
+      if (!noise_normal(noise) || noise_key(noise) < phase_key[constellation][updated])
         error_phase = 0;
       in_flight.push_back('{cycle:        cycle,
                             ring:        (lower >= 0 && (updated == lower || updated == lower + 1)) ? lower : updated,

@@ -138,6 +138,15 @@ package demap_reference_pkg;
     endcase
   endfunction
 
+  function automatic int constellation_bits(int constellation);
+    case (constellation)
+      0:       return 2;
+      1:       return 3;
+      2, 3:    return 4;
+      default: return constellation + 1;
+    endcase
+  endfunction
+
   function automatic real ring_ratio(int constellation, int ring);
     real ratios [8];
     case (constellation)
@@ -289,12 +298,7 @@ package demap_reference_pkg;
       real outer;
       id     = constellation;
       rings  = ring_total(constellation);
-      case (constellation)
-        0:       bits = 2;
-        1:       bits = 3;
-        2, 3:    bits = 4;
-        default: bits = constellation + 1;
-      endcase
+      bits   = constellation_bits(constellation);
       points = 1 << bits;
       outer  = ring_ratio(constellation, rings - 1);
       for (int r = 0; r < 8; r++) begin
