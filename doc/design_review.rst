@@ -6,10 +6,11 @@
 Design review findings
 =========================
 
-The plan was reviewed three times, by working concrete cases through the
+The plan was reviewed four times, by working concrete cases through the
 block specification (``specification.rst``, sections 1 to 8) and the
 interface specification (``interface.rst``). The third review covered only
-the tracker change of sections 3.2 to 3.4. Each finding is listed below with
+the tracker change of sections 3.2 to 3.4, and the fourth only the noise
+scale and tracker change of release 1.1. Each finding is listed below with
 its failing case, the fix now in the specification, and the testbench run
 that covers it (runs are named by their ``+test=`` argument in
 ``design.json``).
@@ -179,3 +180,87 @@ that updates in flight are dropped at the start of an epoch, that the
 nearest point in phase lies within one index of the guess for every phase of
 every ring, that the loop is stable at the largest gain (largest root 0.866),
 and that no intermediate value overflows.
+
+Fourth review
+=============
+
+Release 1.0 coded ``sym_noise`` as a whole number, so the LLRs of QPSK to
+32APSK came out up to 19 times larger than max-log at their operating
+Es/N0, and with the reset gains the rings drifted near threshold, because the
+amplitude of a noisy symbol is biased upwards. Release 1.1 made the scale a
+16-bit floating-point number that also sets the unit of D, and gated the
+radius updates on the frame's noise (sections 3.2, 3.4 and 3.5 of the block
+specification). The change was reviewed on its own, from the requirements
+and the changed sections only. The findings below were fixed in the
+specification, the model and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 10 32 28 16
+
+   * - ID
+     - Severity
+     - Outcome
+     - Failing case in the change
+     - Design as built
+     - Covered by
+   * - DR-19
+     - high
+     - fixed
+     - The follow rule bounded only the noise bias, not the pull of a held neighbouring ring's symbols that fall inside a followed ring's gate. At code 0x2D17 (NOISE 6.545, 0.44 dB above the operating point) 256APSK followed ring 6 and held ring 5, and ring 6 settled 52 amplitude LSBs (0.64 GATE_R) low, reaching 1.96 GATE_R.
+     - NOISE_TRACK also requires sigma at most 0.55 GATE_R (section 3.2), so a followed ring's neighbours are decided cleanly. Rings 0 to 6 of 256APSK are followed only at the largest code, and ring 7 from 21.78 (0x0AE4).
+     - ``quality``
+   * - DR-20
+     - high
+     - fixed
+     - The follow rule also closed the phase step, so at the operating points of 16APSK and 32APSK no phase was followed. An AM/PM turn of the 32APSK outer ring by 47 LSBs (4.1 degrees) moved the LLRs against its two neighbours from 4.65 to 2.96 and 6.33.
+     - The phase has a threshold of its own, NOISE_PHASE, at which the phase spread of the noise is 1.35 gates (section 3.2), so the outer ring of 32APSK is followed in phase at its operating point. A phase followed at every scale wandered by 0.29 of its gate over ten frames at the 16APSK 2/3 operating point (run Q2). One-ring constellations hold both.
+     - ``quality``
+   * - DR-21
+     - medium
+     - fixed
+     - The bound of ring 0 of 256APSK (35.4) lies above the largest code (31.99), so the rule gave no threshold, and the text said that every ring is followed at light noise.
+     - Such a ring takes the largest code as its threshold, which the header decoder sends for light noise, so every ring of a constellation of several rings is followed there. The text names the ring.
+     - ``tracker``, ``quality``
+   * - DR-22
+     - medium
+     - fixed
+     - A code with M = 0 put every candidate inside the window, so bits with an opposite candidate read 0 and bits without one read CLIP (+15 on bit 2 of a 32APSK outer point).
+     - M = 0 is an erasure: CLIP is taken as 0 for the frame, and every LLR is 0 (section 3.5).
+     - ``noise``
+   * - DR-23
+     - medium
+     - fixed
+     - Unnormalized codes broke the key order and the window cap. Code 0x0001 (NOISE 1/128) has key 0xF001, above every threshold, and at E = 0, M = 100 the cap cut T from 314,572 to 262,143, giving 15 instead of 13.
+     - The block normalizes every code when it samples it, and unnormalized codes (below 2^-11, or zero) follow no radius (sections 3.2 and 3.5).
+     - ``noise``
+   * - DR-24
+     - low
+     - fixed
+     - GATE_R of ring 4 of 128APSK, recomputed from the text, is 6,697, while the table holds 5,966.
+     - The text now says that the two rings of a close pair take the smaller of the gates below and above the pair.
+     - none needed
+   * - DR-25
+     - low
+     - fixed
+     - The MODCOD table had no NOISE_TRACK column, and the integration notes promised release 1.0 codes that their table did not give.
+     - Both columns were added.
+     - none needed
+   * - DR-26
+     - low
+     - fixed
+     - At a compression slope of 0.9 the close pair's gap shrinks by 4.6 amplitude LSBs, not about 3 (DR-17).
+     - The figure was corrected in section 3.2.
+     - none needed
+
+The fourth review also confirmed the codes of the nine operating points,
+every ring's R_init and GATE_R but DR-24's, that D saturates only far
+outside the window at E = 0 and never at E = 15, that the product inside
+the window needs 25 bits, that QPSK 2 dB below its operating point keeps all
+four points inside the window, that the sweep's top codes (256APSK at
+22.98 dB, 0x0BC7, and 128APSK at 23.73 dB, 0x086E) need no clamping, that
+every symbol of back-to-back frames, and of a frame truncated after one
+symbol, uses its own frame's code, clip level, gains and follow rule, that a
+gain write takes effect at the next sym_sof, and that with sym_valid gaps of
+5, 6 and 7 cycles the second symbol sees the first one's update only for
+gaps of 6 and 7.

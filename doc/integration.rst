@@ -23,12 +23,13 @@ lipari_demap      signoff/lipari_demap.toml       build/flow   build/views/lipar
 lipari_demap_eco  signoff/lipari_demap_eco.toml   build/eco    build/views/lipari_demap_eco
 ================  ==============================  ===========  ============================
 
-Every figure below names the run that gave it. Runs S5 and E4 are the
-base's and the ECO's sign-off runs, with the release bars, of ``make
-signoff SIGNOFF_FLAGS=--release`` from a clean checkout at commit
-``b8d64c1``, which is release 1.0 (``runs/release.rst``). "Views" is
-``make views`` in that run, and "layout report" is the base's
-``10_final_timing.rpt`` of the same build.
+Every figure below names the run that gave it. Runs S7 and E6 are the
+base's and the ECO's sign-off runs of the release 1.1 design (commit
+``6df0e76``), with ``--record``, on the working build (``runs/runs.rst``).
+"Views" is ``make views`` on that build, and "layout report" is the base's
+``10_final_timing.rpt`` of the same build. Release 1.0 (tag ``v1.0``) was
+signed off in runs S5 and E4 (``runs/release.rst``) and differs from 1.1 as
+listed in section 12.
 
 1.1 Rebuilding
 --------------
@@ -97,36 +98,36 @@ neighbours, so the ranges overlap. The pin map is given below (views).
 ============  =====  ============  ====================  ============  ====================
 Bus           Pins   Base edge     Base range            ECO edge      ECO range
 ============  =====  ============  ====================  ============  ====================
-sym_i         12     west, M4      y 104.172-111.084     west, M4      as base
-sym_q         12     west, M4      y 104.268-110.988     west, M4      as base
-sym_modcod    8      west, M4      y 86.220-138.924      west, M4      as base
-sym_noise     12     west, M4      y 111.372-117.228     west, M4      as base
-sym_valid     1      west, M4      y 115.116             west, M4      as base
+sym_i         12     west, M4      y 133.260-138.444     west, M4      as base
+sym_q         12     west, M4      y 133.836-138.732     west, M4      as base
+sym_modcod    8      west, M4      y 86.220-139.404      west, M4      as base
+sym_noise     16     west, M4      y 99.372-103.404      west, M4      as base
+sym_valid     1      west, M4      y 130.764             west, M4      as base
 sym_sof       1      west, M4      y 139.500             west, M4      as base
-llr_data      120    east, M4      y 88.620-112.812      south, M5     x 328.092-355.404
-llr_modcod    8      east, M4      y 101.964-102.732     south, M5     x 352.572-353.340
-llr_valid     1      east, M4      y 101.676             south, M5     x 353.964
-llr_sof       1      east, M4      y 101.772             south, M5     x 353.868
-llr_eof       1      east, M4      y 102.828             south, M5     x 352.476
-llr_ready     1      east, M4      y 101.868             south, M5     x 353.772
+llr_data      120    east, M4      y 86.220-112.812      south, M5     x 328.092-355.404
+llr_modcod    8      east, M4      y 103.116-103.980     south, M5     x 351.324-352.188
+llr_valid     1      east, M4      y 102.828             south, M5     x 352.476
+llr_sof       1      east, M4      y 102.924             south, M5     x 352.380
+llr_eof       1      east, M4      y 104.076             south, M5     x 351.228
+llr_ready     1      east, M4      y 103.020             south, M5     x 352.284
 clk           1      north, M5     x 100.716             north, M5     as base
 rst_n         1      north, M5     x 92.844              north, M5     as base
-hclk          1      north, M5     x 72.492              north, M5     as base
-hresetn       1      north, M5     x 70.860              north, M5     as base
-haddr         12     north, M5     x 76.140-80.556       north, M5     as base
-hwdata        32     north, M5     x 73.548-86.604       north, M5     as base
-hrdata        32     north, M5     x 74.028-80.652       north, M5     as base
-htrans        2      north, M5     x 75.372-86.700       north, M5     as base
-hsize         3      north, M5     x 77.964-78.156       north, M5     as base
-hsel          1      north, M5     x 75.852              north, M5     as base
-hwrite        1      north, M5     x 74.892              north, M5     as base
-hready        1      north, M5     x 76.044              north, M5     as base
-hreadyout     1      north, M5     x 76.620              north, M5     as base
-hresp         1      north, M5     x 75.948              north, M5     as base
+hclk          1      north, M5     x 64.332              north, M5     as base
+hresetn       1      north, M5     x 64.428              north, M5     as base
+haddr         12     north, M5     x 68.748-70.380       north, M5     as base
+hwdata        32     north, M5     x 64.524-84.012       north, M5     as base
+hrdata        32     north, M5     x 69.612-82.188       north, M5     as base
+htrans        2      north, M5     x 67.884-84.108       north, M5     as base
+hsize         3      north, M5     x 69.132-69.324       north, M5     as base
+hsel          1      north, M5     x 68.076              north, M5     as base
+hwrite        1      north, M5     x 68.556              north, M5     as base
+hready        1      north, M5     x 68.652              north, M5     as base
+hreadyout     1      north, M5     x 67.788              north, M5     as base
+hresp         1      north, M5     x 67.980              north, M5     as base
 scan_in       16     north, M5     x 2.220-83.532        north, M5     as base
-scan_out      16     north, M5     x 72.588-81.804       north, M5     as base
+scan_out      16     north, M5     x 85.164-86.700       north, M5     as base
 scan_en       1      north, M5     x 83.628              north, M5     as base
-scan_mode     1      north, M5     x 54.444              north, M5     as base
+scan_mode     1      north, M5     x 39.084              north, M5     as base
 ============  =====  ============  ====================  ============  ====================
 
 The ECO's LLR pins have the size (0.024 x 0.084 um) and pitch (0.096 um) of
@@ -145,10 +146,10 @@ figures are given below.
 =====  ======  ======  =========  ========  ==============  ===============
 Clock  Period  Corner  Insertion  Skew      Run             Source
 =====  ======  ======  =========  ========  ==============  ===============
-clk    1.0 ns  SS      250.8 ps   35.1 ps   S5, E4          own clock check
-clk    1.0 ns  FF      159.8 ps   23.8 ps   S5, E4          own clock check
-hclk   4.0 ns  SS      69.5 ps    13.7 ps   S5              layout report
-hclk   4.0 ns  FF      45.1 ps    9.0 ps    S5              layout report
+clk    1.0 ns  SS      246.5 ps   34.3 ps   S7, E6          own clock check
+clk    1.0 ns  FF      156.7 ps   22.2 ps   S7, E6          own clock check
+hclk   4.0 ns  SS      70.9 ps    13.2 ps   S7              layout report
+hclk   4.0 ns  FF      45.0 ps    8.7 ps    S7              layout report
 =====  ======  ======  =========  ========  ==============  ===============
 
 The limits are 350 ps of insertion and 80 ps of skew. Insertion is the
@@ -229,11 +230,11 @@ run (256APSK frames back to back, ``llr_ready`` held high) and in its
 ===========================================  ==============  =============
 Figure                                       Value           Run
 ===========================================  ==============  =============
-Last symbol of a frame to its first beat     39 cycles       S5, E4
-Drain of one frame, llr_ready held high      2,700 cycles    S5, E4
-Symbols per cycle, back-to-back 256APSK      1.000           S5, E4
-STALL_LIMIT, in every 256APSK frame          5,400 cycles    S5, E4
-SINGLE_STALL_LIMIT, one stall alone          5,414 cycles    S5, E4
+Last symbol of a frame to its first beat     41 cycles       S7, E6
+Drain of one frame, llr_ready held high      2,700 cycles    S7, E6
+Symbols per cycle, back-to-back 256APSK      1.000           S7, E6
+STALL_LIMIT, in every 256APSK frame          5,400 cycles    S7, E6
+SINGLE_STALL_LIMIT, one stall alone          5,414 cycles    S7, E6
 ===========================================  ==============  =============
 
 With 256APSK frames back to back, the LDPC decoder may hold ``llr_ready``
@@ -363,3 +364,18 @@ and chain 15 on ``hclk``, each chain holding one clock only. ``scan_en`` and
 ``scan_mode`` must be held at 0 in functional operation. During shift both
 are 1 and both clocks run at 100 MHz. The scan flops are ASAP7's SDFH, whose
 only output is inverted, so the chains invert from flop to flop.
+
+12. Changes from release 1.0
+============================
+
+Release 1.1 changes the interface in one place: ``sym_noise`` grows from a
+12-bit integer (NOISE / 2^14) to a 16-bit floating-point scale, exponent in
+bits 15 to 12 and mantissa in bits 11 to 0 (section 8.1). A header decoder
+built for 1.0 must be changed to send the new code, and the port has four
+more pins on the west edge (section 3). LATENCY grows from 21 to 23
+cycles, so a frame's first beat comes 41 cycles after its last symbol
+instead of 39. The registers, resets, flow control and the other ports are
+as in 1.0, and the outline, pin edges and supply pins are unchanged. The
+tracker follows fewer rings near threshold (section 3.2 of the block
+specification), and gains above 0x10 are for acquisition at light noise
+(section 5 of the interface specification).

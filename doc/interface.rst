@@ -154,6 +154,15 @@ Address     Name                Access  Reset         Fields
 The order classes are QPSK 0, 8PSK 1, 16APSK 2, 32APSK 3, 64APSK 4,
 128APSK 5 and 256APSK 6. Bits 31 to 28 of CLIP are reserved.
 
+The reset gains (0x10) are the ones measured to meet every bound of the
+demapping-quality run at every operating point (section 3.7 of the block
+specification). At the largest gains (0xFF) the followed phases wander by
+up to 51.7 LSBs against the 16-LSB bound, and 0.144% of the LLR signs of
+32APSK 3/4 differ from max-log at 12.73 dB, so gains above 0x10 are for
+acquisition at light noise and must be brought back to 0x10 or less near
+threshold. Gains between 0x10 and 0xFF were not measured. A gain of 0
+holds every ring.
+
 5.1 Configuration transfer
 --------------------------
 

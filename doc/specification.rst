@@ -183,7 +183,7 @@ Update, with the 8-bit gains GR and GP of the symbol's frame:
    er   = a6 - R[d]                                         signed 20-bit
    ep   = ((theta << 6) - P[d] - (psi << 6)) mod 2^18, as signed 18-bit
    sr   = (er * GR + 2048) >> 12      if F(d) and |er| < GATE_R(d), else 0
-   sp   = (ep * GP + 2048) >> 12      if nr > 1 and |ep| < GATE_P(d) << 6, else 0
+   sp   = (ep * GP + 2048) >> 12      if FP(d) and |ep| < GATE_P(d) << 6, else 0
    for each ring t updated:
        R[t] = clamp(R[t] + sr, 0, 2^19 - 1)
        P[t] = (P[t] + sp) mod 2^18
@@ -232,19 +232,34 @@ radius is followed only in frames whose noise is small against it:
 
 NOISE_TRACK(t) is the smallest normalized code whose value reaches the
 larger of two bounds. At 2^32 / (R_init_t GATE_R(t)), both in R's units, the
-expected bias is a sixteenth of GATE_R(t). At 2^29 / (1.25 GATE_R(t))^2 sigma
-is 1.25 GATE_R(t): with more noise, symbols of a held neighbouring ring that
-fall inside the gate pull a followed ring out of it. The two rings of a
+expected bias is a sixteenth of GATE_R(t). At 2^29 / (0.55 GATE_R(t))^2 sigma
+is 0.55 GATE_R(t): with more noise, symbols of a held neighbouring ring that
+fall inside the gate pull a followed ring away, and the loop's own wander
+at the reset gains exceeds the bounds of section 3.7. The two rings of a
 close pair take the larger of their two thresholds. A ring whose bound lies
-above the largest code (the innermost ring of 256APSK, at 35.4) is never
-followed. NOISE_TRACK is held in the MODCOD table's package
+above the largest code (rings 1 to 4 of 128APSK and 0 to 6 of 256APSK)
+takes the largest code, which the header decoder sends for light noise, so that
+every ring of a constellation of several rings is followed there.
+NOISE_TRACK is held in the MODCOD table's package
 (``ring_track_noise``) and listed in the MODCOD table. At the operating
-points of section 3.7 it holds the radius of every ring of QPSK to 32APSK,
-and of every ring but the outermost of 64APSK to 256APSK.
+points of section 3.7 it holds the radius of every ring. The radius is
+followed from 6 to 10 dB above the operating point and at light
+noise.
 
-The phase error carries little bias from noise, because wrong decisions fall
-on both sides of a point (alike on evenly spaced rings), so every ring of a constellation of several
-rings is followed in phase at every noise scale, within GATE_P.
+FP(t) says whether the phase of ring t is followed. The phase error
+carries little bias from noise, since wrong decisions fall on both sides of
+a point, but at low Es/N0 the loop's pull weakens and P wanders. With the
+phase followed at every scale, P of the inner ring of 16APSK 2/3 moved by
+73.7 LSBs over ten frames at its operating point (run Q2 of
+``runs/scale_change.rst``), 0.29 of its gate. FP(t)
+therefore follows the rule of F(t) with its own threshold NOISE_PHASE(t),
+the smallest normalized code at or above 2^17 / (1.35 R GATE_P)^2, R in
+amplitude LSBs and GATE_P in radians, at which the phase spread sigma / R is
+1.35 gates. It is never met on a constellation of one ring, and rings 0 to
+2 of 256APSK take the largest code. NOISE_PHASE is held in the MODCOD table's package
+(``ring_track_phase``) and listed in the MODCOD table. At the operating
+points the phase is followed on the outer rings of 32APSK, 64APSK and
+256APSK.
 
 Each symbol of a supported frame makes exactly one update, with a step of
 zero where its ring is not followed. The errors er
@@ -414,17 +429,90 @@ drain reads the frame's words in order g = 0 to 2,699, one per cycle while
 
 The testbench's ``quality`` run measures the block against full max-log
 over all points of the constellation, computed in floating point from the
-standards' constellations with the scaling of section 3.5 (``D = G^2 |y - x|^2 / 16``,
-times NOISE / 2^14, clipped at CLIP). It runs every supported MODCOD
-with CLIP = 15 and counts a sign difference where the reference is at least
-0.5 in magnitude. NOISE is round(2^18 / (G^2 N0)), at least 1, with N0 from
-the operating Es/N0 and the outer ring at 1,536 LSBs. The figures below are
-those of run Q1 (``+test=quality +seed=12``) in ``runs/runs.rst``.
+standards' constellations with the exact N0 of each point (the LLR of a bit
+is (d_opp^2 - d_near^2) / N0, clipped at CLIP), never with the port's
+quantized scale. The block gets the header decoder's code of section 8.1 of
+the integration notes. The run uses CLIP = 15 in every order class and
+gives three figures for each measurement:
 
-Noiseless symbols of every point, with both gains at 0, at their reset value
-(0x10) and at their largest value (0xFF), give no sign difference in any
-constellation. The tracker stays within 8 amplitude LSBs and 8 phase LSBs of
-the true rings, and was measured within 2.56 and 0.56 at the largest gains.
+* the sign share, the share of LLRs whose sign differs from the reference
+  where the reference is at least 0.5 in magnitude,
+* the mean absolute LLR difference,
+* the scale ratio, the sum of the block's magnitudes over the sum of the
+  reference's, over LLRs where neither clips (the reference at most
+  CLIP - 1), the signs and nearest points agree, the reference's nearest
+  opposite point is among the candidates and the input sample was not
+  clipped to 12 bits, so that it measures the scale alone.
+
+The figures below are those of run Q3 (``+test=quality +seed=12``) in
+``runs/scale_change.rst``. The bounds are the following.
+
+========================================  ===========================================
+Figure                                    Bound
+========================================  ===========================================
+Scale ratio, every measurement            1 +- (2^-12 + 0.03)
+Sign share, gains 0                       0.10 points
+Sign share, reset gains (0x10)            the gains-0 figure plus 0.05 points
+Mean difference                           per MODCOD, in the table below
+Rings over ten frames, reset gains        24 amplitude LSBs, 16 phase LSBs
+========================================  ===========================================
+
+The scale bound is the precision of a normalized code (2^-12) plus an
+allowance for the polar front end's quantization and the reduced candidate
+set, 1.5 times the largest deviation measured (0.0194). The ring bounds are
+three and two times the drift allowed on noiseless points.
+
+At each MODCOD's operating Es/N0 (ETSI EN 302 307-1, clause 6, table 13,
+and ETSI EN 302 307-2, clause 6, table 20a, for quasi-error-free operation
+in AWGN) the run measures a full frame at gains 0, at the reset gains and
+at the largest gains (0xFF), after the first 1,024 symbols and starting
+from the true rings. Gains 0 of every MODCOD and 0x10 of 16APSK to
+256APSK run on the block, the rest on the bit-exact model, whose LLRs the
+block matches on every frame it runs. The figures are listed below.
+
+=================  =======  ========  =======================  ===========  ========  ========
+MODCOD             Es/N0    Code      Sign % at 0 / 10 / FF    Mean diff.   Bound     Ratio
+                   (dB)                                        (0x10)       mean      (0x10)
+=================  =======  ========  =======================  ===========  ========  ========
+QPSK 1/2           1.00     0x9D34    0 / 0 / 0                0.253        0.33      0.9957
+8PSK 3/5           5.50     0x794E    0 / 0 / 0                0.252        0.33      0.9986
+8PSK 2/3           6.62     0x7C0B    0 / 0 / 0                0.246        0.33      1.0001
+16APSK 2/3         8.97     0x6D58    0 / 0 / 0                0.232        0.33      0.9999
+16APSK 3/4         10.21    0x58D0    0 / 0 / 0                0.217        0.31      1.0014
+32APSK 3/4         12.73    0x4A05    0 / 0 / 0.144            0.242        0.33      1.0013
+64APSK 32/45-L     13.98    0x394A    0 / 0 / 0.008            0.892        1.04      0.9995
+128APSK 3/4        17.73    0x2878    0 / 0 / 0                0.795        0.97      1.0015
+256APSK 29/45-L    16.98    0x2BD6    0 / 0 / 0.081            1.623        1.87      0.9925
+=================  =======  ========  =======================  ===========  ========  ========
+
+The mean bounds are about 1.1 times the largest figure of the three gains
+plus 0.05. At the largest gains they are reported, not applied. With the
+gains at 0 no sign differs at any operating point, so the 12 candidates
+always contain the nearest point. Their cost is in the magnitudes of 64APSK
+to 256APSK, where some opposite-label points lie outside the set. The bench
+cannot set ``CANDIDATES``, so no other value was measured, and it stays at
+12.
+
+A sweep of the scale covers each order from 2 dB below its lowest operating
+point to 6 dB above its highest, in five steps, at gains 0. Both ends of
+each order run on the block and the three middle steps on the model. Every
+step meets the scale bound, from QPSK at -1 dB (code 0x9855, ratio 0.9973)
+to 256APSK at 22.98 dB (0x0BC7).
+
+The tracker is measured over ten frames at every operating point and 2 dB
+below the lowest of each order, on the model. With the reset gains no ring's
+radius moves at those points, since NOISE_TRACK holds them, and the phases
+that NOISE_PHASE follows stay within 12.9 LSBs (outer ring of 32APSK), 9.3
+(64APSK) and 5.0 (256APSK). At the largest gains those phases wander by
+51.7, 40.2 and 24.1 LSBs and 0.144% of the signs of 32APSK 3/4 differ, so
+the bounds hold for gains up to the reset value and not at 0xFF. Gains
+between were not measured. The register map states this range.
+
+An AM/PM turn of the 32APSK outer ring by 47 phase LSBs at its operating
+point, with the reset gains, first comes within 16 LSBs at symbol 8,594 of
+a first frame and stays within them from symbol 6,852 of the second frame
+(the limit is three quarters of the frame). Over the rest of that frame
+0.007% of the signs differ, against 0.05 points allowed.
 
 The amplifier is Saleh's travelling-wave tube model ("Frequency-Independent
 and Frequency-Dependent Nonlinear Models of TWT Amplifiers", IEEE
@@ -434,58 +522,22 @@ recovery ahead of the block would do. The input back-off of each
 constellation is the smallest, in steps of 0.5 dB, that leaves every ring's
 turn within a fifth of its point spacing and its radius within a quarter of
 its gap, which is inside the tracker's acquisition range of section 3.2.
-With the reset gains the tracker must reach the compressed rings within
-6,000 symbols, and then give no sign difference on the compressed points.
+The compressed frames carry the code of their light noise (the largest
+code from 64APSK up), at which every ring is followed in radius and phase. With the reset gains the tracker must reach the compressed rings
+within 6,000 symbols, and then give no sign difference on the compressed
+points.
 
-=================  ========  =============================  ==============
-Constellation      Back-off  Sign differences at gains 0,   Symbols to
-                             light noise                    settle
-=================  ========  =============================  ==============
-16APSK 2/3         3.5 dB    2                              3,889
-16APSK 3/4         4.0 dB    6                              3,794
-32APSK 3/4         13 dB     0                              5,318
-64APSK 32/45-L     19 dB     0                              1,798
-128APSK 3/4        21.5 dB   0                              2,239
-256APSK 29/45-L    24 dB     0                              2,260
-=================  ========  =============================  ==============
-
-At each MODCOD's operating Es/N0 (ETSI EN 302 307-1, clause 6, table 13,
-and ETSI EN 302 307-2, clause 6, table 20a, for quasi-error-free operation
-in AWGN) the run measures the share of LLRs whose sign differs from the
-reference and the mean absolute LLR difference, over a full frame after the
-first 1,024 symbols, starting from the true rings. The bound of the run is
-1.25 times the share plus 0.1 points, and 1.1 times the mean difference plus
-0.05.
-
-=================  =======  =====  ===============  ===============  =======  =======
-MODCOD             Es/N0    NOISE  Reset gains,     Gains 0,         Bound    Bound
-                   (dB)            sign % / mean    sign % / mean    sign %   mean
-=================  =======  =====  ===============  ===============  =======  =======
-QPSK 1/2           1.00     1      0.458 / 0.222    0.000 / 0.041    0.68     0.30
-8PSK 3/5           5.50     1      0.710 / 0.379    0.000 / 0.099    0.99     0.47
-8PSK 2/3           6.62     1      0.247 / 0.249    0.000 / 0.096    0.41     0.33
-16APSK 2/3         8.97     1      0.521 / 0.504    0.000 / 0.176    0.76     0.61
-16APSK 3/4         10.21    1      0.177 / 0.360    0.000 / 0.180    0.33     0.45
-32APSK 3/4         12.73    1      0.000 / 0.328    0.000 / 0.297    0.10     0.42
-64APSK 32/45-L     13.98    2      0.000 / 1.064    0.000 / 1.057    0.10     1.22
-128APSK 3/4        17.73    4      0.000 / 0.891    0.000 / 0.868    0.10     1.04
-256APSK 29/45-L    16.98    6      0.000 / 1.629    0.000 / 1.612    0.10     1.85
-=================  =======  =====  ===============  ===============  =======  =======
-
-With the gains at 0 no sign differs at any operating point, so the 12
-candidates always contain the nearest point. Their cost is in the
-magnitudes of 64APSK to 256APSK, where some opposite-label points lie
-outside the set. The bench cannot set ``CANDIDATES``, so no other value was
-measured, and it stays at 12. With the reset gains the sign differences of
-QPSK to 16APSK come from the tracker. At those Es/N0 the amplitude of a
-noisy symbol is biased upwards and many decisions are wrong, so the rings
-move (the QPSK ring rises by 474 amplitude LSBs at 1 dB). Where the
-amplifier needs no tracking near threshold, gains of 0 give the better
-LLRs.
-
-The exact NOISE of this scaling is below 1 for QPSK to 32APSK at their
-operating Es/N0 (0.052 to 1.25), and ``sym_noise`` has no fraction bits, so
-their LLRs are larger than this scaling by up to 19 times before clipping.
+=================  ========  ==============
+Constellation      Back-off  Symbols to
+                             settle
+=================  ========  ==============
+16APSK 2/3         3.5 dB    3,886
+16APSK 3/4         4.0 dB    3,795
+32APSK 3/4         13 dB     5,315
+64APSK 32/45-L     19 dB     1,791
+128APSK 3/4        21.5 dB   2,240
+256APSK 29/45-L    24 dB     2,266
+=================  ========  ==============
 
 4. Clocks and resets
 ====================
@@ -656,6 +708,17 @@ DR-18 of the review table), and the RTL followed in commits ``269d025`` to
 ``ac1c242``. The tracker gained a stage, a fourth candidate ring for the
 close pair and its update gates. Synthesis went from 52,141 to 59,736 cells,
 and the outline stayed as it was.
+
+A third change, release 1.1, followed the quality run of section 3.7 once
+its reference took the exact N0 of each operating point. On the RTL of
+release 1.0 (commit ``b8d64c1``) it failed: the LLRs of QPSK 1/2 were 19.4
+times the max-log scale (30.7 times 2 dB lower), because ``sym_noise`` held
+a whole number, and with the reset gains the rings moved by up to 511
+amplitude LSBs over ten frames near threshold. Sections 3.2, 3.4 and 3.5
+were changed and reviewed (DR-19 to DR-26 of the review table), and the RTL
+followed in commits ``13b2225`` and ``0fbfd37``. The minima gained two
+stages (LATENCY 23), ``sym_noise`` four pins, and synthesis went from 59,736
+to 63,117 cells (run S7). The outline stayed as it was.
 
 9. Late change
 ==============
