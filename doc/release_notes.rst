@@ -6,6 +6,72 @@
 Lipari-DEMAP release notes
 ==========================================
 
+1.1
+===
+
+Release 1.1 removes three functional limits of 1.0 at their causes. It is
+a functional change after the RTL freeze, in the same outline, floorplan,
+pin edges, clocks and modes, and both revisions are rebuilt from
+synthesis.
+
+What changed
+------------
+
+* ``sym_noise`` grows from a 12-bit integer to a 16-bit floating-point
+  scale, a 4-bit exponent and a 12-bit mantissa (section 3.5 of the block
+  specification). The block normalizes the code, the exponent sets the
+  unit of the squared distances, and a zero mantissa is an erasure. The
+  integration notes give the header decoder's computation and the code at
+  every operating point. This is an interface change from 1.0: the port
+  has four more pins on the west edge.
+* The tracker follows a ring's radius only in frames whose noise is small
+  against the ring's gate, and its phase by a threshold of its own
+  (section 3.2). Constellations of one ring are held, as the gain control
+  and carrier recovery ahead of the block hold them.
+* The tracker's choice stage no longer reads past its arrays, so the RTL
+  gives no x there and CI's equivalence proof matches every x again.
+* The minima gained two pipeline stages, so LATENCY is 23 cycles (21 in
+  1.0), and the last symbol of a 256APSK frame reaches its first beat in 41
+  cycles (39 in 1.0).
+
+The demapping-quality run now scales its reference with the exact N0 of
+each operating point. Its figures before and after the change (runs Q1 and
+Q3 of ``runs/scale_change.rst``) are listed below.
+
+=================================  ==================  ==================
+Figure                             1.0 (run Q1)        1.1 (run Q3)
+=================================  ==================  ==================
+Scale ratio, QPSK 1/2              19.39               0.9957
+Scale ratio, 32APSK 3/4            0.80                1.0013
+Mean LLR difference, QPSK 1/2      11.27               0.253
+Rings at the reset gains           511 / 102 LSBs      0 / 12.9 LSBs
+Sign share at 0xFF, worst          18.0% (8PSK 2/3)    0.144% (32APSK)
+=================================  ==================  ==================
+
+The change was reviewed from the requirements and the changed sections
+alone (DR-19 to DR-26 of the design review), and each finding has its test.
+
+Sign-off
+--------
+
+The 1.1 design files are those of commit ``6df0e76``. On one build of
+them, the sign-off command ran on each revision with ``--record``: the
+base's run S7 gave SIGNOFF PASS with 29 checks passed; the ECO's run E6 is still to
+run. Every
+own check of the make passed on that build. The clean-checkout ``make
+signoff SIGNOFF_FLAGS=--release``, the sha256 of each revision's
+``final.def`` and ``final.v`` and the tag ``v1.1`` have not been done, so
+1.1 is not yet released. The figures are in ``runs/scale_change.rst``.
+
+Known limitations
+-----------------
+
+The README lists the open items of 1.1. The limits of 1.0 on ``sym_noise``,
+on the tracker near threshold and on the tracker's unknown reads are
+removed. Near threshold the tracker now holds every ring's radius and
+follows the phase of the outer rings of 32APSK, 64APSK and 256APSK only,
+and gains above 0x10 are not for use near threshold.
+
 1.0
 ===
 

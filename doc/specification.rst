@@ -211,15 +211,16 @@ must be within that range at the start of an epoch. A step of zero rounds
 away small errors: with a gain G, errors below 2048 / G of R's units (in
 radius) or of P's units (in phase) do not move the state.
 
-F(t) says whether the radius of ring t is followed in the symbol's frame. In noise the
-amplitude of a symbol is biased upwards by about sigma^2 / (2 R), sigma^2
-being the noise power per dimension (2^17 / NOISE in amplitude LSBs squared,
-section 3.5). Near threshold this bias is a large part of a ring's gate,
-and wrong decisions add to it: the QPSK ring rose by 474 amplitude LSBs at
-1 dB in release 1.0, and the inner ring of 16APSK 2/3 by about 200 at its
-operating point. No decision-directed error is free of it at those Es/N0
-(a projection on the decided point's direction halves it), so a ring's
-radius is followed only in frames whose noise is small against it:
+F(t) says whether the radius of ring t is followed in the symbol's frame. In
+noise the amplitude of a symbol is biased upwards by about sigma^2 / (2 R),
+sigma^2 being the noise power per dimension (2^17 / NOISE in amplitude LSBs
+squared, section 3.5). Near threshold this bias is a large part of a ring's
+gate, and wrong decisions add to it: over ten frames at the reset gains the
+rings of release 1.0 moved by up to 511 amplitude LSBs at the QPSK 1/2
+operating point and 420 at 16APSK 2/3 (run Q1 of ``runs/scale_change.rst``).
+No decision-directed error is free of it at those Es/N0, since a projection
+on the decided point's direction reduces it but does not remove it, so a
+ring's radius is followed only in frames whose noise is small against it:
 
 * A constellation of one ring (QPSK, 8PSK) is never followed, in radius or
   in phase. The gain control and carrier recovery ahead of the block hold
@@ -232,31 +233,30 @@ radius is followed only in frames whose noise is small against it:
 
 NOISE_TRACK(t) is the smallest normalized code whose value reaches the
 larger of two bounds. At 2^32 / (R_init_t GATE_R(t)), both in R's units, the
-expected bias is a sixteenth of GATE_R(t). At 2^29 / (0.55 GATE_R(t))^2 sigma
-is 0.55 GATE_R(t): with more noise, symbols of a held neighbouring ring that
-fall inside the gate pull a followed ring away, and the loop's own wander
-at the reset gains exceeds the bounds of section 3.7. The two rings of a
-close pair take the larger of their two thresholds. A ring whose bound lies
-above the largest code (rings 1 to 4 of 128APSK and 0 to 6 of 256APSK)
-takes the largest code, which the header decoder sends for light noise, so that
-every ring of a constellation of several rings is followed there.
-NOISE_TRACK is held in the MODCOD table's package
-(``ring_track_noise``) and listed in the MODCOD table. At the operating
-points of section 3.7 it holds the radius of every ring. The radius is
-followed from 6 to 10 dB above the operating point and at light
-noise.
+expected bias is a sixteenth of GATE_R(t). At 2^29 / (0.55 GATE_R(t))^2
+sigma is 0.55 GATE_R(t): with more noise, symbols of a held neighbouring
+ring that fall inside the gate pull a followed ring away, and the loop's own
+wander at the reset gains exceeds the bounds of section 3.7. The two rings
+of a close pair take the larger of their two thresholds. A ring whose bound
+lies above the largest code (rings 1 to 4 of 128APSK and 0 to 6 of 256APSK)
+takes the largest code, which the header decoder sends for light noise, so
+that every ring of a constellation of several rings is followed there.
+NOISE_TRACK is held in the MODCOD table's package (``ring_track_noise``) and
+listed in the MODCOD table. At the operating points of section 3.7 it holds
+the radius of every ring. The radius is followed from 6 to 10 dB above the
+operating point and at light noise.
 
-FP(t) says whether the phase of ring t is followed. The phase error
-carries little bias from noise, since wrong decisions fall on both sides of
-a point, but at low Es/N0 the loop's pull weakens and P wanders. With the
-phase followed at every scale, P of the inner ring of 16APSK 2/3 moved by
-73.7 LSBs over ten frames at its operating point (run Q2 of
-``runs/scale_change.rst``), 0.29 of its gate. FP(t)
-therefore follows the rule of F(t) with its own threshold NOISE_PHASE(t),
-the smallest normalized code at or above 2^17 / (1.35 R GATE_P)^2, R in
-amplitude LSBs and GATE_P in radians, at which the phase spread sigma / R is
-1.35 gates. It is never met on a constellation of one ring, and rings 0 to
-2 of 256APSK take the largest code. NOISE_PHASE is held in the MODCOD table's package
+FP(t) says whether the phase of ring t is followed. The phase error carries
+little bias from noise, since wrong decisions fall on both sides of a point,
+but at low Es/N0 the loop's pull weakens and P wanders. With the phase
+followed at every scale, P of the inner ring of 16APSK 2/3 moved by 73.7
+LSBs over ten frames at its operating point (run Q2 of
+``runs/scale_change.rst``), 0.29 of its gate. FP(t) therefore follows the
+rule of F(t) with its own threshold NOISE_PHASE(t), the smallest normalized
+code at or above 2^17 / (1.35 R GATE_P)^2, R in amplitude LSBs and GATE_P in
+radians, at which the phase spread sigma / R is 1.35 gates. It is never met
+on a constellation of one ring, and rings 0 to 2 of 256APSK take the largest
+code. NOISE_PHASE is held in the MODCOD table's package
 (``ring_track_phase``) and listed in the MODCOD table. At the operating
 points the phase is followed on the outer rings of 32APSK, 64APSK and
 256APSK.
@@ -359,7 +359,7 @@ The candidates of a symbol use the same tracker state as its ring decision.
 -------------------------------
 
 The frame supplies its noise scale (``sym_noise`` sampled with ``sym_sof``)
-and CLIP (the clip level of its order class, 4-bit, section 4 of the
+and CLIP (the clip level of its order class, 4-bit, section 5 of the
 interface specification). ``sym_noise`` is a floating-point number with a
 4-bit exponent E (bits 15 to 12) and a 12-bit mantissa M (bits 11 to 0).
 
@@ -375,10 +375,11 @@ normalized codes span 2^-11 to 4,095 / 128, and their relative rounding error
 is at most 2^-12. The block normalizes every code when it samples it: while
 M is not 0, M is below 2,048 and E is below 15, M is doubled and E raised by
 one. The value stays the same, and E and M below are those of the normalized
-code. Only codes below 2^-11 and the zero code stay unnormalized. The exponent also sets the unit of D (section 3.4). A
-larger exponent, which means more noise, takes a coarser unit, so one unit of
-D is between 2^-10 and 2^-9 of an LLR at every normalized code, and D
-saturates only far outside the window. The header decoder computes E and M
+code. Only codes below 2^-11 and the zero code stay unnormalized. The
+exponent also sets the unit of D (section 3.4). A larger exponent, which
+means more noise, takes a coarser unit, so one unit of D is between 2^-10
+and 2^-9 of an LLR at every normalized code, and D saturates only far
+outside the window. The header decoder computes E and M
 as given in the integration notes.
 
 The window threshold is

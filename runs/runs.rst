@@ -32,4 +32,7 @@ S5      b8d64c1    release sign-off (GDS)  +39.1     0.00       +8.9      -     
 E4      b8d64c1    ECO release sign-off    +24.5     0.00       +8.8      -          0      9,446       release.rst
 S6      1127ebe    recorded sign-off       +39.1     0.00       +8.9      -          0      9,446       release.rst
 E5      1127ebe    ECO recorded sign-off   +24.5     0.00       +8.8      -          0      9,446       release.rst
+L4      13b2225    GDS, flow report        +24.5     0.00       +11.3     -          -      -           scale_change.rst
+L5      0fbfd37    GDS, flow report        +16.3     0.00       +9.3      -          -      -           scale_change.rst
+S7      6df0e76    recorded sign-off       +24.7     0.00       +8.4      -          0      10,202      scale_change.rst
 ======  =========  ======================  ========  =========  ========  =========  =====  ==========  ===========================
