@@ -329,8 +329,8 @@ drop figures are given below.
 ======================================  ==============  ==============  ========
 Figure                                  Base            ECO             Run
 ======================================  ==============  ==============  ========
-Power of the workload, 1.0 GHz          128.6 mW        128.6 mW        S5, E4
-Static IR drop, worst rail              0.98% (6.8 mV)  0.97% (6.8 mV)  S5, E4
+Power of the workload, 1.0 GHz          132.3 mW        132.3 mW        S7, E6
+Static IR drop, worst rail              0.94% (6.6 mV)  0.94% (6.6 mV)  S7, E6
 ======================================  ==============  ==============  ========
 
 The drop is the block's own share, with every SRAM macro charged 4 mW as if

@@ -54,14 +54,14 @@ alone (DR-19 to DR-26 of the design review), and each finding has its test.
 Sign-off
 --------
 
-The 1.1 design files are those of commit ``6df0e76``. On one build of
-them, the sign-off command ran on each revision with ``--record``: the
-base's run S7 gave SIGNOFF PASS with 29 checks passed; the ECO's run E6 is still to
-run. Every
-own check of the make passed on that build. The clean-checkout ``make
-signoff SIGNOFF_FLAGS=--release``, the sha256 of each revision's
-``final.def`` and ``final.v`` and the tag ``v1.1`` have not been done, so
-1.1 is not yet released. The figures are in ``runs/scale_change.rst``.
+The 1.1 design files are those of commit ``6df0e76``. The sign-off
+command ran on each revision with ``--record``: the base's run S7 and the
+ECO's run E6 (on a rebuild of the same files) each gave SIGNOFF PASS with
+29 checks passed, and every own check of the make passed. The
+clean-checkout ``make signoff SIGNOFF_FLAGS=--release``, the sha256 of
+each revision's ``final.def`` and ``final.v`` and the tag ``v1.1`` have
+not been done, so 1.1 is not yet released. The figures are in
+``runs/scale_change.rst``.
 
 Known limitations
 -----------------

@@ -54,7 +54,7 @@ reviewed (DR-19 to DR-26 of ``doc/design_review.rst``):
   normalized by the block, and E also sets the unit of D,
 * a ring's radius is followed only where the frame's noise is small against
   its gate (NOISE_TRACK), and its phase only where the phase spread is
-  within 1.5 gates (NOISE_PHASE), never on a constellation of one ring,
+  within 1.35 gates (NOISE_PHASE), never on a constellation of one ring,
 * a frame with M = 0 is an erasure.
 
 Run Q2 is the quality run on the first RTL of the change, commit
@@ -117,12 +117,13 @@ Sign-off of the 1.1 design
 --------------------------
 
 Runs S7 and E6 are the sign-off command's runs of both revisions of the
-commit ``6df0e76`` build (layout L5), through ``make signoff-signoff`` and
-``make signoff-eco-signoff`` with ``SIGNOFF_FLAGS=--record`` on 8 threads.
-They wrote ``runs/signoff.csv``. The project's own checks ran on the same
-build: clock insertion and skew, SLVT share, floorplan, four-state, clock
-gates, scan shift, the views of both revisions and the ECO's pin,
-touched-cell and clock checks all passed. S7 ended::
+design files of commit ``6df0e76`` (layout L5), through ``make
+signoff-signoff`` and ``make signoff-eco-signoff`` with
+``SIGNOFF_FLAGS=--record`` on 8 threads. They wrote ``runs/signoff.csv``.
+The project's own checks ran on S7's build: clock insertion and skew, SLVT
+share, floorplan, four-state, clock gates, scan shift, the views of both
+revisions and the ECO's pin, touched-cell and clock checks all passed. S7
+ended::
 
     PASS  routing      5 of 5 items passed, 3234 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
@@ -146,4 +147,43 @@ Coverage, lines and branches        97.9%, 98.6%      98.0%, 98.7%
 Mutants, all and control            29 / 30, 18 / 20  28 / 30, 19 / 20
 ==================================  ================  ================
 
-The ECO's run E6 on the same build is still to run.
+The build that S7 judged was lost when its machine was replaced, so E6
+ran on a rebuild of the same design files: ``make layout`` and ``make
+eco`` from an empty build folder, on 8 threads. The rebuild's flow report
+gave the figures of L5 again (setup +16.3 ps, hold +9.3 ps, insertion 246.5
+ps at SS), and the ECO's own checks passed on it: pins at x = 328.09 to
+355.40 um on M5, 29 of 83,486 cells touched (all resized, 0.035%), and the
+tree's insertion and skew at 246.5 and 34.3 ps at SS. E6 took 80 minutes
+and ended::
+
+    PASS  ir           2 of 2 items passed, 4091 s
+    PASS  exceptions   3 of 3 items passed, 4578 s
+    PASS  constrained  19 of 19 items passed, 4578 s
+    PASS  clocks       16 of 16 items passed, 4578 s
+    PASS  sdc          21 of 21 items passed, 4578 s
+    PASS  routing      5 of 5 items passed, 4745 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lipari_demap_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its worst paths at each check, from the sign-off command's slack check:
+
+==================  ==========  ============================================================
+Check               Slack       Path
+==================  ==========  ============================================================
+setup, func, SS     +29.2 ps    tracker ``nearest_guess[6]`` to ``refined_delta[12]``
+output setup, SS    +60.6 ps    drain ``llr_data[25]`` register to port ``llr_data[25]``
+output hold, FF     +52.2 ps    frame counter to port ``scan_out[14]``
+recovery, SS        +219.2 ps   ``rst_n`` to the core reset synchronizer's first stage
+hold, func, FF      +8.4 ps     pack column 5 slot 8 store to the drain's scan input
+hold, func, SS      +29.8 ps    pack column 5 slot 8 store to the drain's scan input
+==================  ==========  ============================================================
+
+The ECO froze the tree, the SRAMs, the flops, the ports of the base and the
+grid (frozen check: 0 cells added, removed or moved, 29 resized, 183 nets
+rerouted). Power was 132.3 mW on the workload and the static drop 0.94%
+(6.6 mV) on VDD. The mutant draw, coverage and ``rtl`` notes are those of
+S7: 28 of 30 and 19 of 20 mutants caught, 98.0% of lines and 98.7% of
+branches, 1,123 of 34,893 compare points on random cycles.

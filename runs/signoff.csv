@@ -17,21 +17,21 @@ lipari_demap,setup_slack_ns,0.024746
 lipari_demap,synth_cells,63117
 lipari_demap,timed_endpoints,48472
 lipari_demap,wire_length_um,788706
-lipari_demap_eco,bench_cycles,51727
+lipari_demap_eco,bench_cycles,51731
 lipari_demap_eco,bench_drain_cycles,2700
 lipari_demap_eco,bench_drain_cycles_128apsk,2700
-lipari_demap_eco,bench_last_symbol_to_first_beat,39
+lipari_demap_eco,bench_last_symbol_to_first_beat,41
 lipari_demap_eco,bench_symbols_per_cycle,1
-lipari_demap_eco,cell_area_um2,9445.77
+lipari_demap_eco,cell_area_um2,10201.6
 lipari_demap_eco,core_area_um2,78655.9
 lipari_demap_eco,die_area_um2,81165.8
 lipari_demap_eco,excepted_endpoints,853
 lipari_demap_eco,exceptions,10
-lipari_demap_eco,hold_slack_ns,0.008847
+lipari_demap_eco,hold_slack_ns,0.008384
 lipari_demap_eco,max_delays_ns,15
 lipari_demap_eco,period_ns,1
-lipari_demap_eco,power_mw,128.617
-lipari_demap_eco,setup_slack_ns,0.024522
-lipari_demap_eco,synth_cells,59736
-lipari_demap_eco,timed_endpoints,43816
-lipari_demap_eco,wire_length_um,785440
+lipari_demap_eco,power_mw,132.309
+lipari_demap_eco,setup_slack_ns,0.029221
+lipari_demap_eco,synth_cells,63117
+lipari_demap_eco,timed_endpoints,48472
+lipari_demap_eco,wire_length_um,803039
