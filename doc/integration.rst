@@ -29,7 +29,9 @@ base's and the ECO's sign-off runs of the release 1.1 design (commit
 "Views" is ``make views`` on that build, and "layout report" is the base's
 ``10_final_timing.rpt`` of the same build. Release 1.0 (tag ``v1.0``) was
 signed off in runs S5 and E4 (``runs/release.rst``) and differs from 1.1 as
-listed in section 12.
+listed in section 12. The release runs of 1.1, S8 and E7 (tag ``v1.1``,
+``runs/release.rst``), gave the same figures as S7 and E6, and the
+layouts of E6's build byte for byte.
 
 1.1 Rebuilding
 --------------

@@ -54,14 +54,28 @@ alone (DR-19 to DR-26 of the design review), and each finding has its test.
 Sign-off
 --------
 
-The 1.1 design files are those of commit ``6df0e76``. The sign-off
-command ran on each revision with ``--record``: the base's run S7 and the
-ECO's run E6 (on a rebuild of the same files) each gave SIGNOFF PASS with
-29 checks passed, and every own check of the make passed. The
-clean-checkout ``make signoff SIGNOFF_FLAGS=--release``, the sha256 of
-each revision's ``final.def`` and ``final.v`` and the tag ``v1.1`` have
-not been done, so 1.1 is not yet released. The figures are in
-``runs/scale_change.rst``.
+Release 1.1 is tag ``v1.1``, commit ``d96570c``: the design files of
+``6df0e76`` with the records of runs S7 and E6. A clean checkout of it,
+with the specification's locked limits beside it, ran ``make signoff
+SIGNOFF_FLAGS=--release`` on 8 threads in 183 minutes. The base's run S8
+and the ECO's run E7 each gave SIGNOFF PASS with 30 checks passed under
+the release bars, and every own check of the make passed (10 of 10
+steps). The ``record`` check found every main figure equal to the
+committed ``runs/signoff.csv``, which the per-level ``--record`` runs S7
+and E6 wrote. The main figures are listed below; ``runs/release.rst``
+gives every line of both runs, the worst paths and the sha256 of each
+revision's ``final.def`` and ``final.v``.
+
+==================================  ================  ================
+Figure                              1.0 (S5, E4)      1.1 (S8, E7)
+==================================  ================  ================
+Setup slack, func, SS, base / ECO   +39.1 / +24.5 ps  +24.7 / +29.2 ps
+Hold slack, FF, base / ECO          +8.9 / +8.8 ps    +8.4 / +8.4 ps
+Cells at synthesis                  59,736            63,117
+Power of the workload               128.6 mW          132.3 mW
+Static IR drop, worst rail          0.98%             0.94%
+ECO cells touched                   104 (0.131%)      29 (0.035%)
+==================================  ================  ================
 
 Known limitations
 -----------------

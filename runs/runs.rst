@@ -36,4 +36,6 @@ L4      13b2225    GDS, flow report        +24.5     0.00       +11.3     -     
 L5      0fbfd37    GDS, flow report        +16.3     0.00       +9.3      -          -      -           scale_change.rst
 S7      6df0e76    recorded sign-off       +24.7     0.00       +8.4      -          0      10,202      scale_change.rst
 E6      6df0e76    ECO recorded sign-off   +29.2     0.00       +8.4      -          0      10,202      scale_change.rst
+S8      d96570c    release sign-off (GDS)  +24.7     0.00       +8.4      -          0      10,202      release.rst
+E7      d96570c    ECO release sign-off    +29.2     0.00       +8.4      -          0      10,202      release.rst
 ======  =========  ======================  ========  =========  ========  =========  =====  ==========  ===========================
