@@ -176,7 +176,7 @@ $(STAMPS)/placed.sha: $(FLOW_DIR)/5_global.def
 CI_DIR             ?= build/ci
 CI_THREADS         ?= 6
 CI_CONFIG          ?= signoff/lipari_demap.toml
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS           := function flow equiv early floorplan
 CI_FLOW_DIR         = $(CI_DIR)/flow
 CI_SYNTH_DIR        = $(CI_DIR)/synth
