@@ -332,7 +332,7 @@ def track_bounds(constellation):
     # The radius of a noisy symbol is biased up by sigma^2 / (2 R), where
     # sigma^2 = 2^17 / NOISE amplitude LSBs squared. In R's units that is
     # 2^28 / (NOISE * R_init), and the first bound is the NOISE that brings
-    # it down to the gate's share, 2^33 / (R_init * GATE_R). Symbols of a
+    # it down to the gate's share, 2^32 / (R_init * GATE_R). Symbols of a
     # held neighbour that fall inside the gate pull a followed ring towards
     # it, so sigma must also stay within TRACK_SIGMA_GATES gates, which
     # gives the second bound, 2^29 / (TRACK_SIGMA_GATES * GATE_R)^2.
@@ -864,9 +864,9 @@ NOISE = M x 2\\ :sup:`-(7+E)`) is normalized when M is 2048 or more, and is comp
 16-bit unsigned key {15 - E, M}, whose order is the order of value for normalized codes. A
 code with M below 2048, zero included, follows no ring. NOISE_TRACK is the smallest
 normalized code whose value reaches the larger of two bounds (``ring_gate_radius`` is
-GATE_R). At 2\\ :sup:`33` / (R\\ :sub:`init` x GATE_R) the upward radius bias of the
-noise is a thirty-second of GATE_R, and at 2\\ :sup:`29` / (1.25 x GATE_R)\\ :sup:`2` the
-noise's standard deviation is 1.25 GATE_R, beyond which symbols of a held neighbouring
+GATE_R). At 2\\ :sup:`32` / (R\\ :sub:`init` x GATE_R) the upward radius bias of the
+noise is a sixteenth of GATE_R, and at 2\\ :sup:`29` / (0.55 x GATE_R)\\ :sup:`2` the
+noise's standard deviation is 0.55 GATE_R, beyond which symbols of a held neighbouring
 ring pull the followed ring out of its gate. The two rings of a close pair share the larger code of the two.
 A ring is never followed in a constellation of one ring. Where its bound lies above the
 largest code (4095/128), the largest code is its threshold. The thresholds are read through ``ring_track_noise`` as
