@@ -206,13 +206,14 @@ own clock and has no hold check. ``scan_en`` and ``scan_mode`` are held at
 ===========================
 
 ``rst_n`` resets the core on ``clk`` and ``hresetn`` the register file on
-``hclk``. Each may be asserted at any time and is released inside the block
-through its own two-stage synchronizer, so the chip must not synchronize
-them. The configuration (TRACK_GAIN and CLIP) moves from the register file
-to the core after every reset of either side. The bounds below are those of
-section 6 of the interface specification, where e1 is the first rising edge
-of the reset's own clock after its release and C the ``clk`` edge from
-which the core holds the configuration.
+``hclk``. At power-up both must be held low until each clock has given at
+least two rising edges. After that each may be asserted at any time. Each is
+released inside the block through its own two-stage synchronizer, so the
+chip must not synchronize them. The configuration (TRACK_GAIN and CLIP)
+moves from the register file to the core after every reset of either side.
+The bounds below are those of section 6 of the interface specification,
+where e1 is the first rising edge of the reset's own clock after its release
+and C the ``clk`` edge from which the core holds the configuration.
 
 ====================================  ==========================================================
 Event                                 Configuration held by the core
@@ -225,9 +226,13 @@ any reset                             C at most 24 clk cycles after e1, and at m
                                       cycles after the register file's own e1
 hresetn                               the core keeps its configuration until the transfer that
                                       the register file sends on leaving reset, then takes the
-                                      reset values from the next ``sym_sof``
+                                      reset values from the next ``sym_sof``. A frame whose
+                                      ``sym_sof`` comes 40 hclk cycles or more after the
+                                      register file's e1 uses the reset values
 a write of TRACK_GAIN or CLIP         used by a frame whose ``sym_sof`` comes 40 hclk cycles
-                                      or more after the write
+                                      or more after the write, from the hclk edge that ends the
+                                      write's data phase to the clk edge that captures the
+                                      ``sym_sof``
 ====================================  ==========================================================
 
 A simple start-up releases ``hresetn`` first, then ``rst_n``, programs the
@@ -254,13 +259,15 @@ STALL_LIMIT, in every 256APSK frame          5,400 cycles    S9, M1
 SINGLE_STALL_LIMIT, one stall alone          5,414 cycles    S9, M1
 ===========================================  ==============  =============
 
+The 41 cycles run from the ``clk`` edge that captures the frame's last symbol
+to the edge at which beat 0 moves, with ``llr_ready`` held high.
+
 With 256APSK frames back to back, the LDPC decoder may hold ``llr_ready``
-low for STALL_LIMIT cycles in every frame, counted from the frame's first
-beat, without loss. One cycle more in every frame drops exactly one frame
-within about 15 frames (section 4 of the interface specification). A frame
-that finds both buffers full is dropped whole and counted in
-FRAMES_DROPPED. A single stall of SINGLE_STALL_LIMIT + 1 cycles drops the
-second frame behind the stalled one, and no other.
+low for STALL_LIMIT cycles in every frame without loss. One cycle more in
+every frame drops exactly one frame within about 15 frames (section 4 of the
+interface specification). A frame that finds both buffers full is dropped
+whole and counted in FRAMES_DROPPED. A single stall of SINGLE_STALL_LIMIT +
+1 cycles drops the second frame behind the stalled one, and no other.
 
 8. MODCODs
 ==========

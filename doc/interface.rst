@@ -112,17 +112,18 @@ incremented. A buffer whose frame was truncated is free at once. A buffer is
 free again once the last word of its frame has been read out of the SRAM.
 
 While 256APSK frames arrive back to back, the LDPC decoder may hold
-``llr_ready`` low for ``STALL_LIMIT`` cycles in every frame, counted from the
-frame's first beat, without any loss, for any number of frames. This is the
-drain's own bound of 8,100 - 2,700 cycles. One cycle more in every frame
-uses up the slack of the buffer hand-over and drops exactly one frame within
-about 15 frames. A single stall, with no stall in the frames around it, may
-last up to ``SINGLE_STALL_LIMIT`` cycles, counted like ``STALL_LIMIT`` from
-the frame's first beat. One cycle more keeps the stalled frame's buffer until
-after the second frame behind it has asked for one. That frame alone is
-dropped (FRAMES_DROPPED is incremented), and every other frame leaves whole
-and in order. A stall that starts with five beats or fewer of a frame left
-does not hold its buffer, because its last word has then been read. The
+``llr_ready`` low for ``STALL_LIMIT`` cycles in every frame without any
+loss, for any number of frames. This is the drain's own bound of 8,100 -
+2,700 cycles. One cycle more in every frame uses up the slack of the buffer
+hand-over and drops exactly one frame within about 15 frames. A single
+stall, with no stall in the frames around it, may last up to
+``SINGLE_STALL_LIMIT`` cycles. One cycle more keeps the stalled frame's
+buffer until after the second frame behind it has asked for one. That frame
+alone is dropped (FRAMES_DROPPED is incremented), and every other frame
+leaves whole and in order. A stall that starts with five beats or fewer of a
+frame left does not hold its buffer, because its last word has then been
+read. For both limits, a stall of N cycles holds ``llr_ready`` low at N
+consecutive ``clk`` edges, from the first edge at which beat 0 is valid. The
 figures are given in section 8.
 
 5. Registers
@@ -132,6 +133,9 @@ The register file is an AHB-Lite slave on ``hclk``. Registers are 32 bits
 wide at word addresses. Accesses with ``hsize`` other than 2 (word), and
 accesses to addresses not listed, get a two-cycle ERROR response and have no
 effect. Writes to read-only registers are ignored with an OKAY response.
+A read of SNAPSHOT returns zero with an OKAY response. Every transfer
+completes without wait states, apart from the two cycles of an ERROR and an
+address phase sampled at the register file's e1 or e2 (section 6).
 Reserved bits read as zero. Outside a read data phase ``hrdata`` is zero.
 A word address with ``haddr[1:0]`` other than 0 also gets an ERROR response,
 and a BUSY transfer is treated as IDLE.
@@ -171,14 +175,18 @@ once, so a read returns the new value. The configuration is then carried to
 the core by a four-phase level handshake, which takes the values as they are
 when the transfer starts. A write during a transfer is carried by a further
 transfer that follows it. STATUS.CONFIG_BUSY is high from a write until the
-core holds the values read back, and while the core is in reset. The core applies its copy from the next
-``sym_sof``, so a frame uses one configuration throughout. The transfers
-that follow a reset also set CONFIG_BUSY, so STATUS reads 0x0000_0002 just
-after a bus reset and until the first transfer has completed. A core reset,
-however short, makes the core side ask for the configuration again, and the
-core copies load the held values from the next transfer. A frame whose
-``sym_sof`` comes 40 ``hclk`` cycles after the last write, with the core out
-of reset, uses the written values.
+core holds the values read back, and while the core is in reset. The core
+applies its copy from the next ``sym_sof``, so a frame uses one
+configuration throughout. The transfers that follow a reset also set
+CONFIG_BUSY. After a bus reset STATUS reads 0x0000_0002. From the fourth
+``hclk`` edge after the release (e4, section 6) CORE_READY shows the core's
+state again (0x0000_0003 with the core out of reset), and CONFIG_BUSY stays
+high until the first transfer has completed. A core reset, however short,
+makes the core side ask for the configuration again, and the core copies
+load the held values from the next transfer. A frame whose ``sym_sof`` comes
+40 ``hclk`` cycles or more after the last write, with the core out of reset,
+uses the written values. The 40 cycles run from the ``hclk`` edge that ends
+the write's data phase to the ``clk`` edge that captures the ``sym_sof``.
 
 5.2 Counters and snapshots
 --------------------------
@@ -208,7 +216,8 @@ Software tells the metal revision from the others by the REVISION field of
 ID (section 5.3).
 
 Writing 1 to SNAPSHOT.0 copies all five counters at one instant into the
-snapshot that the counter registers read.
+snapshot that the counter registers read. The delay from an event at the
+ports to its count is not specified.
 STATUS.SNAPSHOT_BUSY is high until the copy can be read. A SNAPSHOT write
 while a snapshot is busy is ignored. A read during a snapshot returns the
 previous snapshot. Counter registers read zero while STATUS.CORE_READY is low,
@@ -277,6 +286,13 @@ hresetn released             Let e1 be the first rising edge of hclk after hrese
                              phases from e3 on are taken at once.
 ===========================  ======================================================================
 
+At power-up, ``rst_n`` and ``hresetn`` must both be held low until each clock
+has given at least two rising edges. After power-up either clock may stop
+while the other runs. A configuration transfer or a snapshot then waits for
+it and completes once it runs again. If ``hclk`` is stopped when a core reset
+ends, the core ignores symbols until C (below), which comes within 12 ``hclk``
+cycles of ``hclk`` running again.
+
 After either reset ends, the core runs with the values that the registers read
 back, from the next ``sym_sof`` (section 5.1). The register side sends one
 transfer when it leaves reset and another when it sees that the core has been
@@ -306,11 +322,12 @@ and clears only with a capture, so a reset pulse shorter than an ``hclk``
 period still brings a transfer. The reset of either side never tears a
 transfer. The configuration is held for the transfer in an ``hclk`` register
 without reset, and the counters for a snapshot in a ``clk`` register without
-reset, each loaded only when a transfer starts. A reset therefore needs no
-minimum width for a capture under way. The counters and the snapshot capture
-see the core reset through one register, one cycle after the rest of the
-core, so that a capture and the clearing of the counters never meet at an
-edge where the asynchronous assertion reaches only some of their bits.
+reset, each loaded only when a transfer starts. A reset after power-up
+therefore needs no minimum width for a capture under way. The counters and
+the snapshot capture see the core reset through one register, one cycle
+after the rest of the core, so that a capture and the clearing of the
+counters never meet at an edge where the asynchronous assertion reaches only
+some of their bits.
 
 7. Test mode
 ============

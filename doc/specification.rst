@@ -445,6 +445,10 @@ gives three figures for each measurement:
   opposite point is among the candidates and the input sample was not
   clipped to 12 bits, so that it measures the scale alone.
 
+An LLR of zero counts as agreeing in sign with the reference, except in the
+sign share where the reference is 1 or more in magnitude: the port's LLRs
+are integers, so a zero there counts as a sign difference.
+
 The figures below are those of run Q3 (``+test=quality +seed=12``) in
 ``runs/scale_change.rst``. The bounds are the following.
 
@@ -519,14 +523,17 @@ The amplifier is Saleh's travelling-wave tube model ("Frequency-Independent
 and Frequency-Dependent Nonlinear Models of TWT Amplifiers", IEEE
 Transactions on Communications, 1981, section II), with the outer ring
 brought back to its amplitude and phase as the gain control and carrier
-recovery ahead of the block would do. The input back-off of each
+recovery ahead of the block would do. The back-off is the mean input power
+below the amplifier's input saturation power. The input back-off of each
 constellation is the smallest, in steps of 0.5 dB, that leaves every ring's
 turn within a fifth of its point spacing and its radius within a quarter of
-its gap, which is inside the tracker's acquisition range of section 3.2.
-The compressed frames carry the code of their light noise (the largest
-code from 64APSK up), at which every ring is followed in radius and phase. With the reset gains the tracker must reach the compressed rings
-within 6,000 symbols, and then give no sign difference on the compressed
-points.
+its gap, which is inside the tracker's acquisition range of section 3.2. The
+light noise of the compressed frames has a standard deviation per dimension
+of one sixth of the constellation's minimum distance. The compressed frames
+carry the code of their light noise (the largest code from 64APSK up), at
+which every ring is followed in radius and phase. With the reset gains the
+tracker must reach the compressed rings within 6,000 symbols, and then give
+no sign difference on the compressed points.
 
 =================  ========  ==============
 Constellation      Back-off  Symbols to
