@@ -271,9 +271,14 @@ does on its own.
 ===========================  ======================================================================
 Event                        Outcome
 ===========================  ======================================================================
-rst_n asserted               llr_valid is low from the next rising edge of clk. The pipeline, both
-                             frame buffers and the counters are cleared and every frame in flight
-                             is lost. The tracker restarts at its next supported frame.
+rst_n asserted               llr_valid is low from the third rising edge of clk after rst_n falls.
+                             The constraints bound the wire into the core reset synchronizer to
+                             less than one clk cycle and time the reset tree from its second stage
+                             as one clk cycle, which with the stage's clear delay give that edge
+                             (``runs/reset_timing.rst``). Until that edge the port may still
+                             present its beat, and the beat may move. The pipeline, both frame
+                             buffers and the counters are cleared and every frame in flight is
+                             lost. The tracker restarts at its next supported frame.
 rst_n released               Let e1 be the first rising edge of clk after rst_n rises. Symbols at
                              e1 and e2 are ignored and not counted. From e3 on symbols are
                              captured, and a ``sym_sof`` starts a frame once the core holds the
