@@ -210,3 +210,23 @@ from the east edge to the north edge, on M5.
     FAIL
 
 Exit code 1.
+
+Run time
+--------
+
+CI aims at 20 minutes (1,200 s). The runs below are ``.ci/run`` from a
+clean clone with an empty HOME, on 6 threads (``CI_THREADS``), with the
+function step's checks as listed. Times are in seconds.
+
+========  =========================================  ===========================  ========  ====  =====  =====  =========  =====
+Commit    Function step                              Beside it on the machine     function  flow  equiv  early  floorplan  total
+========  =========================================  ===========================  ========  ====  =====  =====  =========  =====
+e6f35c4   lock, design, bench, mutants               ECO sign-off, 8 threads      900       35    83     207    10         1,235
+832b782   lock, design, bench, coverage, mutants     release sign-off, 8 threads  1,665     65    180    378    20         2,308
+========  =========================================  ===========================  ========  ====  =====  =====  =========  =====
+
+In the function step of ``832b782`` the coverage check ended 25 s after the
+bench (632 s against 607 s), and the mutant check ended the step at
+1,662 s. Every step took about twice as long as at ``e6f35c4``, with a
+heavier sign-off beside it, so neither run shows the CI's time on an idle
+machine. Both are over the 20-minute aim.
