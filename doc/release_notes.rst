@@ -53,9 +53,15 @@ Each level was signed off with ``--record`` on its own build: the base in
 run S9, the I/O ECO revision in run E8 and the metal revision in run M1,
 each SIGNOFF PASS with 29 checks (``runs/metal_change.rst``). M1 proved the patched netlist equal to the
 resynthesized metal RTL and found no change in the base layers, fill
-included, the clock tree, pins, ports, outline or the supply mesh. The
-clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` over all three
-levels has not been run, so release 1.2 has no release commit yet.
+included, the clock tree, pins, ports, outline or the supply mesh.
+
+A clean checkout of ``aa5e5c1`` ran ``make signoff SIGNOFF_FLAGS=--release``
+through the base and the I/O ECO revision: runs S10 and E9 each gave
+SIGNOFF PASS with 30 checks under the release bars, with the figures of S9
+and E8, and every own check of those levels passed (``runs/release.rst``).
+The make was stopped before the metal revision's sign-off, so release 1.2
+has no release commit yet. The metal revision that this build made has the
+same ``final.def`` and ``final.v`` as the one that M1 judged.
 
 ==================================  ==============  ==============  ==============
 Figure                              S9 (base)       E8 (I/O ECO)    M1 (metal)

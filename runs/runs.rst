@@ -53,4 +53,6 @@ P7      a2fd893    metal patch, GDS        +25.4     0.00       +11.6     -     
 S9      a2fd893    recorded sign-off       +31.9     0.00       +9.3      -          0      10,410      metal_change.rst
 M1      a2fd893    metal recorded          +34.2     0.00       +9.4      -          0      10,410      metal_change.rst
 E8      a2fd893    ECO recorded sign-off   +34.7     0.00       +9.6      -          0      10,410      metal_change.rst
+S10     aa5e5c1    release sign-off (GDS)  +31.9     0.00       +9.3      -          0      10,410      release.rst
+E9      aa5e5c1    ECO release sign-off    +34.7     0.00       +9.6      -          0      10,410      release.rst
 ======  =========  ======================  ========  =========  ========  =========  =====  ==========  ===========================
