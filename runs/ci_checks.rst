@@ -223,10 +223,13 @@ Commit    Function step                              Beside it on the machine   
 ========  =========================================  ===========================  ========  ====  =====  =====  =========  =====
 e6f35c4   lock, design, bench, mutants               ECO sign-off, 8 threads      900       35    83     207    10         1,235
 832b782   lock, design, bench, coverage, mutants     release sign-off, 8 threads  1,665     65    180    378    20         2,308
+7094a4c   lock, design, bench, coverage, mutants     nothing                      1,688     54    99     276    14         2,131
 ========  =========================================  ===========================  ========  ====  =====  =====  =========  =====
 
-In the function step of ``832b782`` the coverage check ended 25 s after the
-bench (632 s against 607 s), and the mutant check ended the step at
-1,662 s. Every step took about twice as long as at ``e6f35c4``, with a
-heavier sign-off beside it, so neither run shows the CI's time on an idle
-machine. Both are over the 20-minute aim.
+On the idle machine (``7094a4c``) the function step's checks ended at 14 s
+(design), 624 s (bench), 667 s (coverage) and 1,685 s (mutants), so the
+mutant check that follows the coverage check takes most of the step. CI
+then took 2,131 s, 931 s over the 20-minute aim. The function step took
+900 s without the coverage check at ``e6f35c4``, with a sign-off beside it.
+No run without the coverage check was made on the idle machine, so the
+share of the difference that the coverage check causes is not measured.
